@@ -1,0 +1,13 @@
+# Dhulera-DPD build. Tool command lines live in tools/*.mk; the rest of the
+# flow is plain scripts and settings.
+
+TOP      := dhulera_dpd
+BUILD    := build
+export PDK_ROOT ?= /opt/pdk
+
+.PHONY: all
+all: bench flow-place
+
+include $(wildcard mk/*.mk)
+include $(wildcard tests/unit/unit.mk)
+include $(wildcard tools/*.mk)

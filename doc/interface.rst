@@ -1,0 +1,236 @@
+Dhulera-DPD interface specification
+===================================
+
+This is what is seen at the ports and registers of ``dhulera_dpd``. The
+behaviour behind them is in the design specification
+(``doc/specification.rst``).
+
+Ports
+-----
+
+B is 0 or 1. All sample ports are registered at the block's edge and
+qualified by their valid, with no backpressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - description
+   * - ``inB_valid``
+     - 1
+     - in
+     - clk
+     - band B input sample present
+   * - ``inB_i``, ``inB_q``
+     - 12 each
+     - in
+     - clk
+     - band B input sample, two's complement
+   * - ``outB_valid``
+     - 1
+     - out
+     - clk
+     - predistorted sample present, 8 cycles after its input
+   * - ``outB_i``, ``outB_q``
+     - 14 each
+     - out
+     - clk
+     - predistorted sample, input's LSB; zero while ``outB_valid`` is low
+   * - ``obsB_valid``
+     - 1
+     - in
+     - clk
+     - observation sample present
+   * - ``obsB_i``, ``obsB_q``
+     - 12 each
+     - in
+     - clk
+     - gain-normalized observation, two's complement
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1 each
+     - in
+     - pclk
+     - APB3 control
+   * - ``apb_paddr``
+     - 12
+     - in
+     - pclk
+     - byte address
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - 32
+     - out
+     - pclk
+     - read data, valid with PREADY of a read; holds the last read data
+       otherwise (0 after ``presetn``)
+   * - ``apb_pready``
+     - 1
+     - out
+     - pclk
+     - high for exactly the last cycle of each transfer
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - pclk
+     - high with PREADY when the transfer failed
+   * - ``clk``
+     - 1
+     - in
+     -
+     - sample clock, 137.5 MHz
+   * - ``pclk``
+     - 1
+     - in
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - clk-domain reset, active low
+   * - ``presetn``
+     - 1
+     - in
+     - async
+     - APB-side reset, active low
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 1 in scan modes: raw reset pins, no synchronizers
+   * - ``scan_en``
+     - 1
+     - in
+     - static in each mode
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - 8
+     - in
+     - clk, pclk
+     - chain inputs
+   * - ``scan_out``
+     - 8
+     - out
+     - clk, pclk
+     - chain outputs, low until the chains are stitched
+
+Registers
+---------
+
+.. include:: registers.rst
+
+APB transfers
+-------------
+
+The APB side follows APB3 with wait states. Every transfer is passed to the
+clk domain and performed there once. Cycle counts below are edges of the
+clock named, counted from the first edge at which the APB side is out of
+reset and idle and sees ``apb_psel`` high while ``apb_pready`` is low (edge
+p0, at which the transfer is captured).
+
+- p1: the request is raised, if the acknowledge of the previous transfer has
+  been seen low; otherwise it waits for that.
+- The clk side sees the request at its second clk edge after p1 and performs
+  the access at the third (edge e). A register write takes effect at e; a
+  register read returns the value held before e.
+- The acknowledge is raised at e, or at e + 3 for a TABLE_DATA read. The APB
+  side sees it at its second pclk edge after that, and at the third it drops
+  the request and raises PREADY (with PSLVERR and, for reads, PRDATA) for one
+  cycle.
+- The clk side drops the acknowledge at the third clk edge after the request
+  falls.
+
+At 137.5 and 50 MHz an uncontended transfer takes five or six pclk cycles
+from p0 to PREADY.
+
+Table access timing
+~~~~~~~~~~~~~~~~~~~
+
+A TABLE_DATA write performed at edge e is captured by both copies at edge
+e + 1, and TABLE_ADDR.BIN has advanced at e. A TABLE_DATA read performed at
+edge e is captured by the selected copy at e + 1, registered beside the macro
+at e + 2 and returned at e + 3; BIN has advanced at e. A refused access
+changes neither the tables nor BIN.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - Updates of the same bin in flight (distance 1 to 3 cycles, one tap)
+     - Each update sees every earlier one: the tables equal sample-by-sample
+       LMS exactly.
+   * - Tap 0 and tap 1 of one band update the same bin in one cycle
+     - Independent: each tap has its own tables.
+   * - An actuator read and a gain write of one bin, read captured at the
+       write's edge or one edge before
+     - The read uses the written gain.
+   * - An actuator read captured two or more edges before a write
+     - The read uses the old gain.
+   * - A TABLE_DATA access while the band's LRN_EN is set, or while BUSY
+       is set
+     - PSLVERR; tables and BIN unchanged.
+   * - A TABLE_DATA write while the band's actuator runs
+     - Allowed. The actuator sees the new word under the same rule as a
+       learner write.
+   * - A TABLE_DATA read of the actuator copy while the actuator runs
+     - Allowed; port B reads while port A serves the actuator.
+   * - An access to an unlisted address
+     - PSLVERR, no effect.
+   * - An APB transfer while the clk domain is in reset, or whose request
+       or acknowledge is in flight when the clk domain enters reset
+     - Ends with PSLVERR within about three pclk cycles of the reset being
+       seen, and never hangs. A TABLE_DATA write ended so may have landed,
+       in both copies or in neither. Any other write ended so has no lasting
+       effect, since the reset restores the registers.
+   * - A transfer whose acknowledge reaches the APB side at the same edge
+       as the reset flag
+     - The reset flag wins: PSLVERR.
+   * - An APB transfer in the first cycles after the clk-domain reset ends
+     - PSLVERR while the synchronized reset flag is still set (up to four
+       pclk cycles after the clk domain leaves reset); performed normally
+       after that, exactly once.
+   * - ``presetn`` during a transfer
+     - The APB side forgets the transfer. If the request had reached the
+       clk side, the access is performed there once; otherwise not at all.
+       The next transfer waits until the old acknowledge has fallen.
+   * - An APB transfer in the first cycle after ``presetn`` ends
+     - Captured at the first edge at which the APB side is out of reset
+       (the second pclk edge after ``presetn`` is seen high) and performed
+       normally, setup phase or access phase alike.
+   * - A sample or observation in the first cycle after ``rst_n`` ends
+     - Processed normally from the first edge at which the clk domain
+       works (edge u + 2, see the design specification). Samples offered
+       during reset are dropped and give no output.
+   * - ``rst_n`` in mid-learning
+     - Updates whose recurrence edge is at or before s + 1 are written to
+       both copies; later ones are dropped. The copies stay equal.
+   * - A CTRL write at edge e
+     - ACT_EN applies to samples captured at e + 1 and later; LRN_EN and
+       LO_EN to updates whose edge 1 is e + 1 or later. Work in flight
+       completes with the enables it entered with.
+   * - A STEP write at edge e
+     - TAP0_STEP and TAP1_STEP apply to updates whose edge 3 is e + 1 or
+       later, LO_STEP to canceller updates whose edge 2 is e + 1 or later.
+   * - A DELAY write at edge e
+     - Applies to observations captured at e + 3 and later. The first
+       observation under the new delay takes as predecessor the entry
+       aligned with the edge before it under the old delay.
+   * - A COUNT_CLEAR write at the edge of a counter event
+     - The counter reads zero after that edge.
+   * - An observation whose aligned entry is invalid, was written before
+       a reset, or was sent with the actuator disabled
+     - No update of any tap or of the offset.
+   * - Input valid low while observations continue
+     - Observations aligned with the gap make no update; tap 1 trains with
+       a zero regressor on the sample after a gap.

@@ -1,0 +1,479 @@
+Dhulera-DPD specification
+=========================
+
+Dhulera-DPD predistorts two concurrent transmit bands and learns its own
+predistortion tables from the observation receiver. Each band runs a two-tap
+memory polynomial in table form. Both taps of both bands are indexed by one
+8-bit bin made from the envelopes of the two bands, and each band adds an
+adaptive LO-leakage offset. A direct-learning engine compares every input
+sample with its observation and updates every tap's addressed bin by LMS with
+a power-of-two step, one sample per band per clock cycle. The result equals
+sample-by-sample LMS exactly.
+
+The block is one flat level, ``dhulera_dpd``, in IHP SG13G2, with ten
+RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs. The sample clock is
+137.5 MHz. Ports and registers are tabled in the interface specification
+(``doc/interface.rst``), which also gives the outcome wherever two requests
+meet on one resource.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - input sample, observation (I, Q)
+     - 12-bit two's complement integer
+   * - output sample (I, Q)
+     - 14-bit two's complement, same LSB as the input
+   * - gain (I, Q)
+     - 16-bit two's complement Q2.14, so 1.0 is 0x4000; a table word is
+       {Q[15:0], I[15:0]}
+   * - LO offset (I, Q)
+     - 20-bit two's complement with 8 fraction bits (sample LSB is 0x100)
+   * - learner error (I, Q)
+     - ``ERROR_WIDTH`` bits, two's complement (default 8, allowed 6 to 10)
+   * - gain step (delta)
+     - 17-bit two's complement, Q2.14 units
+   * - delay-line word
+     - {bin[7:0], x_q[11:0], x_i[11:0]}
+
+Below, ``sat_N(v)`` clamps ``v`` to the N-bit two's complement range and
+``>>>`` is an arithmetic shift right, which rounds toward minus infinity.
+Complex products use ``a*b = (a_i b_i - a_q b_q, a_i b_q + a_q b_i)`` and
+``conj(u) = (u_i, -u_q)``.
+
+A cycle whose input valid is low carries a zero sample for that band. The
+zero sample enters the envelope, the tables and the memory tap like any other,
+and its output valid is low.
+
+Envelope and bin
+----------------
+
+For each band the power is ``p = x_i^2 + x_q^2`` (24 bits, unsigned). The
+band's level is the number of thresholds ``T_k = 16384 k^2``, k = 1 to 15,
+with ``p >= T_k``, so a level is 0 to 15. The bin of a cycle is
+``{level0, level1}``: band 0's level in bits 7 to 4, band 1's in bits 3 to 0.
+Both bands and both taps use the same bin.
+
+Actuator
+--------
+
+For band B and sample n, with ``x[n]`` the sample, ``b[n]`` the bin,
+``G0`` and ``G1`` the tap tables and ``o`` the band's LO offset:
+
+::
+
+   s[n] = G0[b[n]] * x[n] + G1[b[n-1]] * x[n-1] + o * 2^6 + 2^13
+   y[n] = sat_14(s[n] >>> 14)
+
+per component, at full precision. The sum is rounded once, half up, and then
+saturated. ``x[n-1]`` is zero when the previous cycle's sample was invalid,
+and also for the first cycle after a reset of the clk domain. A saturated
+valid sample counts in the band's output-clip counter.
+
+With the band's actuator disabled, ``y[n] = x[n]`` sign-extended, at the same
+latency, and neither the tables nor the offset are used. The actuator enable
+is sampled with the input sample at edge 0 and travels with it. A change of
+the enable register at edge c applies to samples captured at edge c+1 and
+later, and every stage in flight stays consistent.
+
+The output port is zero in both components whenever its valid is low.
+
+Edges are counted from the one that captures the input sample into the input
+port register (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - what is registered
+     - place
+   * - 0
+     - input port register (valid, I, Q) and the actuator enable
+     - west strip
+   * - 1
+     - sample with zero forced when invalid; power ``p``
+     - west strip
+   * - 2
+     - level compares and bin, which drives the read address of the four
+       actuator copies
+     - west strip
+   * - 3
+     - the macros capture the read address
+     - tap
+   * - 4
+     - read data register, fed straight from the macro pins
+     - tap
+   * - 5
+     - write-bypass select and multiply stage 1
+     - tap
+   * - 6
+     - multiply stage 2 (complete tap products); the tap-1 product is held
+       one more cycle in the tap-1 delay register
+     - tap
+   * - 7
+     - tap sum, LO offset, rounding, saturation, bypass select
+     - band, east
+   * - 8
+     - output port register
+     - east strip
+
+Port to port the latency is 8 cycles for every sample, against the limit of
+11, and does not depend on any setting. The three spare cycles are kept for
+what placement shows.
+
+The LO offset used for sample n is the offset register's value before edge 7
+of that sample.
+
+Learner
+-------
+
+Delay line
+~~~~~~~~~~
+
+Each band has a delay line of 256 entries: the delay macro holds the word
+{bin, x_q, x_i} and a 256-entry one-bit flag store beside it holds
+``valid and actuator enabled`` for the sample. Entry and flag are written at
+edge 8 of every sample, the edge that launches the sample's output, at the
+write pointer, which advances by one every cycle. The entry of an invalid
+sample holds x = 0, the bin of its cycle and a clear flag. The flag store is
+cleared by a reset of the clk domain, so an entry written before the reset
+reads as invalid. The macro contents survive a reset.
+
+The loop delay D (register ``LOOP_DELAY``) is the number of cycles from the
+edge that launches a sample's output to the edge that captures its
+observation into the observation port register. The observation captured at
+edge T is aligned with the entry of the sample whose output was launched at
+edge T - D. Its predecessor is the entry that was aligned with edge T - 1,
+which for a constant D is the sample launched at edge T - D - 1.
+
+The line is read by a free-running read pointer one edge ahead: the macro
+captures the read address at edge T - 1, and the aligned word, its flag, and
+the predecessor's word and flag stand in registers at edge T. A read must
+follow the write of the same entry by at least one edge, so the smallest
+loop delay is 2. An entry is overwritten 256 edges after it is written, so
+the largest is 255. Register values 0 and 1 act as 2. The read address for
+edge T is formed at edge T - 2 from the delay held before that edge, so a
+DELAY write performed at edge c applies to observations captured at edge
+c + 3 and later.
+
+Update
+~~~~~~
+
+Edges below count from the one that captures the observation (edge 0 of the
+update).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - what is registered
+   * - 0
+     - observation port register (valid, I, Q); aligned entry and predecessor
+   * - 1
+     - error ``e = sat_W(x - z)`` with W = ``ERROR_WIDTH``; update valid;
+       learner read address (the learner copy read is issued here)
+   * - 2
+     - the learner copies capture the read address; error multiply stage 1;
+       LO offset update
+   * - 3
+     - read data register; error multiply stage 2, dither, shift, 17-bit
+       saturation (delta)
+   * - 4
+     - the recurrence: ``G = sat_16(forward(bin) + delta)`` per component;
+       write address, data and enables of both copies
+   * - 5
+     - both copies capture the write
+   * - 6
+     - the actuator's multiply stage 1 holds the new gain for any read
+       captured at edge 4 or later
+
+An update needs a valid observation and a set flag on the aligned entry.
+The update valid of the taps is that condition and the band's learner
+enable, and the canceller's is that condition and the LO enable, both sampled
+at edge 1. This is the only place where the enables act, and a disabled
+learner drains in at most five cycles.
+
+Tap 0 trains on the aligned sample ``u = x[n]`` at bin ``b[n]``; tap 1 on
+the predecessor ``u = x[n-1]`` at its bin ``b[n-1]``, with ``u = 0`` where
+the predecessor's flag is clear. Both taps update on every valid update,
+tap 1 with a zero step where ``u = 0``. For each tap and component:
+
+::
+
+   p     = e * conj(u)                 (ERROR_WIDTH + 13 bits)
+   delta = sat_17((p + d) >>> STEP)
+   G     = sat_16(G_old + delta)
+
+``STEP`` is the tap's step register (0 to 15) at edge 3 of the update, and
+``d`` is the dither below. ``G_old`` is the gain that sample-by-sample LMS
+would hold, including every earlier update of the same bin. A saturated
+``G`` in either component of either tap counts once in that cycle's
+gain-saturation count of the band. An error clipped in either component on a
+valid update (taps or canceller) counts in the band's error-clip counter.
+
+The sign convention makes the loop converge: with the PA compressing, the
+observation falls short of x, e points along x and the gain grows.
+
+Dither
+~~~~~~
+
+An arithmetic shift alone biases every gain down by half a step, since
+``>>>`` rounds toward minus infinity. Each tap, and each LO canceller, adds a
+dither ``d`` that is uniform over one LSB of the result, so that the mean
+step is exact. It comes from its own 31-bit linear feedback shift register
+
+::
+
+   r_next = {r[29:0], r[30] ^ r[27]}
+
+which steps once on each valid update of its tap or canceller, and is set to
+its seed by a reset of the clk domain. The update uses the state before the
+step: ``d_i = r[14:0] mod 2^STEP`` and ``d_q = r[29:15] mod 2^STEP``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - generator
+     - seed
+   * - band 0 tap 0
+     - 0x1A2B3C4D
+   * - band 0 tap 1
+     - 0x2B3C4D5E
+   * - band 1 tap 0
+     - 0x3C4D5E6F
+   * - band 1 tap 1
+     - 0x4D5E6F70
+   * - band 0 LO canceller
+     - 0x5E6F7081
+   * - band 1 LO canceller
+     - 0x6F708192
+
+Forward window
+~~~~~~~~~~~~~~
+
+The recurrence is the only one-cycle loop. The learner copy is read at edge 2
+of update k and written at edge 5, so when update k reads, updates k-1 and
+k-2 have not reached the macro, and update k-3 writes at that same edge,
+which makes its read data undefined. The forward select takes, by priority,
+the newest of k-1, k-2 and k-3 that is valid and has the same bin, else the
+read data. Its selects come from bin compares registered at edge 3, so the
+loop itself is a registered 4:1 select and a 16-bit saturating add, which
+must keep at least 2.5 ns of slack at the slow corner for the functional ECO.
+
+Write bypass into the actuator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read and a write of one address at the same edge return undefined data,
+and a read one edge before a write returns the old word. Each actuator copy
+therefore compares every write (learner or table load) with the reads
+captured at that edge and at the edge before, and its multiply stage 1 takes
+the written word where they match. A gain written at edge w is thus in use
+for every read captured at edge w - 1 or later. "In use" means held in the
+multiply stage 1 register, and an observation reaches it 6 cycles after its
+capture, against the limit of 8. At the ports this shows as 9 cycles from
+the observation to the first output that carries the new gain, since the
+multiply stage 1 register is three edges before the output port.
+
+LO canceller
+~~~~~~~~~~~~
+
+On each valid canceller update, per component,
+
+::
+
+   o = sat_20(o + ((e * 2^8 + d) >>> LO_STEP))
+
+with ``e`` the clipped error, ``LO_STEP`` 0 to 15 and the dither of the
+canceller's generator. The offset is registered at edge 2 of the update and
+reset to zero by a reset of the clk domain.
+
+Registers
+---------
+
+.. include:: registers.rst
+
+Clocks and resets
+-----------------
+
+``clk`` (137.5 MHz) clocks the sample path, the learner and the register
+file. ``pclk`` (50 MHz) clocks the APB side of the bridge only. The two are
+asynchronous. Every crossing is a two-flop synchronizer or held data
+qualified by one.
+
+The clk-domain reset is asserted and released on clk edges. A two-flop
+synchronizer samples ``rst_n``; if s is the first clk edge that samples it
+low, every clk-domain register takes its reset value from edge s+1, and if u
+is the first edge that samples it high again, edge u+2 is the first that
+works normally. The table write enables are registers without reset that
+clear at the first edge at which the reset is active, so that a write that
+was loaded at edge s+1 still lands, in both copies, at edge s+2, and no
+write control ever changes inside a macro's setup and hold window. The clock
+must run during reset, and ``rst_n`` must be low at a clk edge to be seen.
+
+After a reset of the clk domain alone:
+
+- the settings return to their defaults (actuators bypassed, learners and
+  cancellers off), counters, offsets and dither generators to their reset
+  values, and every pipeline stage is empty;
+- the flag store is clear, so the learner ignores entries written before;
+- the tables keep their contents;
+- the APB side keeps working, and every transfer that overlaps the reset ends
+  with PSLVERR (see the interface specification).
+
+``presetn`` resets the APB side of the bridge. It is asserted asynchronously
+and released through a two-flop synchronizer on pclk. After a reset of the
+APB side alone the sample path keeps running with its settings.
+
+``test_mode`` selects the raw reset pins in place of both synchronizers, so
+that scan shift cannot reset flip-flops.
+
+APB bridge
+----------
+
+The APB side captures each transfer into hold registers (address, write data,
+direction), which have no reset, and raises a request. The clk side
+synchronizes the request in two flops, performs the access at the first edge
+e at which it sees it, returns read data and the error in hold registers
+without reset, and raises an acknowledge, which the APB side synchronizes in
+two flops. The APB side then drops the request, completes the transfer with
+PREADY for one cycle, and the clk side drops the acknowledge when it sees the
+request low. After its own reset the clk side performs a request only after
+it has first seen the request low, so a transfer is performed at most once.
+
+A sticky flag on the APB side is set asynchronously while the clk domain is
+in reset, and is read only through a two-flop synchronizer on pclk. While the
+synchronized flag is set, every transfer that is waiting ends at the next
+pclk edge with PSLVERR, and the flag clears once the clk-domain reset has
+ended. The interface specification gives the landing rules and the cycle
+counts.
+
+Table access
+------------
+
+The tables are loaded and read through ``TABLE_ADDR`` and ``TABLE_DATA``. A
+write of ``TABLE_DATA`` writes both copies of the addressed tap at the
+addressed bin; a read returns the copy that ``TABLE_ADDR.COPY`` selects. Both
+advance ``TABLE_ADDR.BIN`` by one (modulo 256). A table access is refused
+with PSLVERR, and changes nothing, while the addressed band's learner is
+enabled or busy. Table contents are unknown at power-up and survive resets.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents
+     - port A
+     - port B
+   * - ``u_bandB.u_tapT.u_act_table``
+     - actuator copy of band B tap T
+     - actuator read (every cycle)
+     - learner or table write, table readback
+   * - ``u_bandB.u_tapT.u_lrn_table``
+     - learner copy of band B tap T
+     - learner read, table readback
+     - learner or table write
+   * - ``u_bandB.u_delay.u_sram``
+     - delay line of band B
+     - write (every cycle)
+     - read (every cycle)
+
+Every macro sits behind ``dpd_sram_256x32``, which ties the bit masks on,
+the BIST inputs off and ``A_DLY`` and ``B_DLY`` to 1. The registers that
+drive MEN and WEN clear on a clk edge and have no asynchronous reset, and
+address and data registers have no reset.
+
+Clock gating and test
+---------------------
+
+Clock gates (``dpd_clock_gate``, an integrated gate whose test enable is
+``scan_en``) gate the wide pipeline registers by the valid of the item that
+the stage captures, so a gap never freezes work in flight. Stage valids,
+write enables, the tap-1 delay register, the bypass compare registers and
+the flag store's read side are not gated. The register file is gated by its
+write strobe, and the counters by their increments.
+
+Full scan uses eight chains balanced by length and stitched by placement.
+The pclk-domain flip-flops head one chain, followed by a lockup latch. No
+chain ends on a synchronizer's first stage. In ``shift`` mode both clocks run
+at 40 ns from one tester edge, with ``scan_en`` and ``test_mode`` at 1; in
+``func`` both are 0. ``scan_in`` and ``scan_out`` are in the RTL from the
+start, and ``scan_out`` is driven low until the chains are stitched.
+
+Floorplan
+---------
+
+The macros stand in four rows. The north row (R0, pins facing south) holds
+band 0's two actuator copies and its delay line, and the south row (MX, pins
+facing north) the same for band 1. A spine of two back-to-back rows in the
+middle holds the learner copies, band 0's above (MX, pins facing north) and
+band 1's below (R0, pins facing south). Each band thus has its own channel
+with five macros' pins on its two sides, and each tap's actuator copy faces
+its learner copy across the channel with the tap's multipliers and
+accumulator between them.
+
+::
+
+   west strip | act0_t0 | act0_t1 | dly0 |  north row, R0
+   in0, APB,  |      band 0 channel      |  out0, obs0
+   envelope,  | lrn0_t0 | lrn0_t1 | east |  spine upper, MX
+   registers  | lrn1_t0 | lrn1_t1 | end  |  spine lower, R0
+   in1, clk   |      band 1 channel      |  out1, obs1
+              | act1_t0 | act1_t1 | dly1 |  south row, MX
+
+The outer rows are flush with the north, south and east core edges. The
+west strip holds the input registers, the envelope, the APB bridge and the
+register file. The area east of the spine holds each band's tap sum, output
+stage, error, delay-line control and LO canceller. Pins: ``in*`` on the west
+edge at their band's channel, ``out*`` and ``obs*`` on the east edge at
+theirs, ``apb_*`` on the north edge above the west strip, and clocks,
+resets and test ports on the south edge.
+
+Signals route on Metal1 to Metal5. Metal1 to Metal4 are blocked over the
+macros, and Metal5 runs horizontally, so only east-west wires cross a macro.
+The grid is Metal1 rails with Metal5 and TopMetal1 straps; the Metal5 straps
+cross every macro's Metal4 supply pins, and TopMetal1 carries the block's
+supply pins. TopMetal2 is left to the chip.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+- Macro: 702.83 x 136.97 um, 96,267 um2; ten take 962,666 um2.
+- Plan: about 4,200 flip-flops at about 50 um2 and 28,400 other cells at
+  about 11 um2, so about 520,000 um2 of cells. At 52% starting utilization
+  of cells and macros over the core, the core is about 2.85 mm2, about
+  2,390 x 1,195 um. The floorplan script derives the outline from the
+  synthesized cell area.
+- Three macros with their gaps take about 2,160 um of the core width, so the
+  west strip is what remains, never less than 150 um.
+- Four macro rows take 548 um of the core height, which leaves two channels
+  of about 320 um less halos.
+- Each macro has about 254 tied pins, so about 320 tie cells at fanout 8
+  stand along the macro pin edges.
+- Stage budget at the slow corner: 7.2727 ns less 0.22 ns uncertainty, 5%
+  derate, 0.15 ns skew and about 0.6 ns of scan flip-flop overhead leaves
+  about 5.9 ns of logic and wire.
+- Macro read: clock to output is 5.32 ns at the slow corner, 5.6 ns with
+  derate, so the read data register stands at the pins with nothing between.
+  The macro clocks are taken about 0.4 ns ahead of the register leaves.
+- Recurrence: at least 2.5 ns of slack at the slow corner, kept for the
+  ECO's compare and one-LSB step (about 2.3 ns as a ripple after the add).
+- Power: all twenty macro ports run every cycle, about 82 mW at typical for
+  the macros alone, about 110 mW in all. The grid is sized for that and the
+  static drop is judged with feeds at the chip's TopMetal2 crossings.
+
+Functional ECO provision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's leakage step moves each stored gain one LSB toward nominal
+(1.0, 0) on each update while its control bit is set. ``CTRL[8]`` is
+reserved for that bit. The requirement gives one nominal for every stored
+gain, so the memory tap is also pulled toward (1.0, 0), although its identity
+value is 0. A group of spare gates, sized from a trial synthesis of the
+patched recurrence, stands beside each accumulator.
