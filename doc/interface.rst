@@ -2,8 +2,7 @@ Dhulera-DPD interface specification
 ===================================
 
 This is what is seen at the ports and registers of ``dhulera_dpd``. The
-behaviour behind them is in the design specification
-(``doc/specification.rst``).
+behaviour behind them is in the Dhulera-DPD specification.
 
 Ports
 -----

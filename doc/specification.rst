@@ -12,9 +12,9 @@ sample-by-sample LMS exactly.
 
 The block is one flat level, ``dhulera_dpd``, in IHP SG13G2, with ten
 RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs. The sample clock is
-137.5 MHz. Ports and registers are tabled in the interface specification
-(``doc/interface.rst``), which also gives the outcome wherever two requests
-meet on one resource.
+137.5 MHz. Ports and registers are tabled in the Dhulera-DPD interface
+specification, which also gives the outcome wherever two requests meet on one
+resource.
 
 Number formats
 --------------

@@ -1,0 +1,177 @@
+Dhulera-DPD design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary operation, limits and mode changes, errors and resets, and the
+budgets. A second review of the plan and the requirements added S1 to S4.
+Every finding below held for the plan and is fixed in the specification.
+The last column names the test or run that covers it; its state is in the
+table at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Clock gates opened by enable and valid freeze updates in flight when
+       observations stop or the learner is disabled. Gains land late or
+       never, the learner never drains and every table access fails.
+     - high
+     - Each stage is gated by the valid of the item it captures. Stage
+       valids, write enables, the tap-1 delay register and the bypass flags
+       are not gated. Enables act once, at pipeline entry. Drained means
+       every learner stage valid is low.
+     - bench runs ``gaps`` (observation gaps of 1 to 8 cycles) and
+       ``settings`` (learner and actuator toggled in mid-traffic), then
+       table readback
+   * - R2
+     - With the input valid low and observations live, tap 1 and the LO
+       offset learn from the error of an empty slot, and the offset runs to
+       saturation in a long gap.
+     - medium
+     - A 256-entry flag store beside each delay line, cleared by the
+       clk-domain reset. An update needs a valid observation and a set flag.
+     - bench run ``gaps``, final tables and offsets compared
+   * - R3
+     - A read captured one edge before a write returns the old word, so the
+       observation-to-gain latency is 7 and reads 10 at the ports; "in use"
+       was undefined.
+     - medium
+     - The actuator bypass compares each write with the reads captured at
+       its edge and the edge before (6 cycles). "In use" is the multiply
+       stage 1 register. The bench takes off the three-cycle tail.
+     - ``FIGURE update_latency_cycles`` in run ``workload``; run
+       ``forward`` hits the bin read at both compared edges
+   * - R4
+     - After a reset of the clk domain alone the bridge replays a write,
+       and ``presetn`` can tear the held transfer.
+     - high
+     - The clk side acts only on a request it has seen low since its reset.
+       A reset flag on the APB side ends every overlapping transfer with
+       PSLVERR. Hold registers have no reset. The interface specification
+       says what may have landed.
+     - bench runs ``reset_phase``, ``reset_clk`` (including a one-cycle
+       ``rst_n`` pulse) and ``reset_apb``, each with an access in the first
+       cycle after the reset
+   * - R5
+     - An asynchronous reset can move MEN or WEN inside the macro's setup
+       and hold window, so a word or the two copies can differ.
+     - medium
+     - MEN and WEN registers clear on a clk edge and have no asynchronous
+       reset. Address and data registers have no reset. The last write that
+       lands is specified.
+     - bench run ``reset_clk`` reads both copies back after a mid-learning
+       ``rst_n``; structural netlist check that MEN and WEN flip-flops have
+       no asynchronous reset; four-state simulation after reset
+   * - R6
+     - After a reset of the clk domain, or at power-up, the learner uses
+       delay-line entries of another time or unknown ones.
+     - medium
+     - The flag store is cleared by the reset, so such entries make no
+       update.
+     - bench runs ``reset_clk`` and ``loop_delay`` (learner re-enabled at
+       once with a loop delay of 255); gate-level runs from random start
+       states
+   * - R7
+     - With the actuator bypassed the learner and canceller run open loop
+       and saturate.
+     - low
+     - They train only on samples sent through an enabled actuator (the
+       flag of S2).
+     - bench run ``bypass_learn``
+   * - R8
+     - The ECO needs about 400 cells for eight conditional one-LSB steps,
+       over its budget of 300.
+     - high
+     - Spare-gate groups beside each accumulator, sized from a trial
+       synthesis of the patched recurrence. Recurrence slack kept at 2.5 ns
+       or more.
+     - trial synthesis record in runs; spare groups in the placed design;
+       recurrence slack in every run record
+   * - R9
+     - The power estimate omits the macros' twenty busy ports, about 82 mW,
+       and feeding every TopMetal1 strap hides the IR drop.
+     - low
+     - Grid sized for about 110 mW; drop judged with feeds at the chip's
+       TopMetal2 crossings.
+     - power and ir checks of the first full sign-off run; feed points in
+       the integration notes
+   * - R10
+     - Three macros with gaps take about 2,160 um, not 2,130, and each
+       macro has about 254 tied pins.
+     - low
+     - West strip width taken from the core width; about 320 tie cells at
+       fanout 8.
+     - floorplan script and the CI placement check
+   * - R11
+     - The unconditional scan-input checks time the path from the pclk
+       lockup latch into the clk domain in ``func``.
+     - low
+     - A false path in ``func`` only, with its reason.
+     - sign-off exceptions and constrained checks in both modes
+   * - R12
+     - The leakage step pulls the memory tap toward (1.0, 0), while its
+       identity value is 0.
+     - low
+     - The requirement's reading is kept and stated in the specification
+       and the integration notes.
+     - the ECO's model and bench cases
+   * - S1
+     - The arithmetic shift of the LMS product rounds toward minus
+       infinity, so noise around zero error only lowers a gain. With
+       x = (1000, 0) and a shift of 15 the gain settles about 1.6% low.
+     - medium
+     - A dither uniform over one LSB of the result is added before each
+       shift, from a seeded generator per tap and canceller, in the model
+       and the RTL.
+     - the model's dither-bias test (bias with the plain shift, none with
+       the dither); every bench run checks the dither bit for bit
+   * - S2
+     - When the actuator and learner are enabled together, observations of
+       samples that were sent in bypass arrive for about D cycles and train
+       the tables and the offset with the wrong model.
+     - high
+     - The flag store holds "valid and actuator enabled" for each sample,
+       and only such entries update.
+     - bench runs ``bypass_learn`` and ``settings``
+   * - S3
+     - An asynchronous reset assertion reaches forward selects and WEN at
+       different times, so a write can capture a gain that is still
+       settling, and tables survive reset.
+     - medium
+     - The clk-domain reset is asserted as well as released on clk edges,
+       so all clk-domain logic clears at one edge and the assertion is
+       timed by recovery checks.
+     - recovery and removal checks of the clk-domain reset in sign-off
+       timing; structural check that its synchronizer flip-flops have no
+       asynchronous clear; bench run ``reset_clk``
+   * - S4
+     - The reset flag is set asynchronously inside pclk logic, so two pclk
+       flip-flops can see it differently and the bus can hang.
+     - high
+     - The flag is read only through a two-flop pclk synchronizer.
+     - sign-off crossings check; bench run ``reset_phase``
+
+State
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - state
+   * - R1 to R7, S1 to S4
+     - open until the bench runs pass on the RTL and both netlists
+   * - R8
+     - open: trial synthesis and spare groups
+   * - R9, R11
+     - open: first full sign-off run
+   * - R10
+     - open: floorplan script and placement check
+   * - R12
+     - settled in the specification
