@@ -118,10 +118,6 @@ module dpd_cmul
       out_q <= limited_q;
     end
   end else begin : g_full
-    logic [2*DITHER_WIDTH+STEP_WIDTH-1:0] unused_scale;
-
-    assign unused_scale = {dither_i, dither_q, step};
-
     always_ff @(posedge clk_stage2) begin
       out_i <= OUT_WIDTH'(sum_i);
       out_q <= OUT_WIDTH'(sum_q);

@@ -62,7 +62,6 @@ module dpd_tap
   logic [31:0] act_readback;
   logic [31:0] lrn_dout;
   logic [7:0]  lrn_address;
-  logic [31:0] unused_lrn_port_b;
 
   dpd_sram_256x32 u_act_table (
     .clk    (clk),
@@ -95,7 +94,7 @@ module dpd_tap
     .b_ren  (1'b0),
     .b_addr (write_bin),
     .b_din  (write_word),
-    .b_dout (unused_lrn_port_b)
+    .b_dout ()
   );
 
   // TABLE READBACK
