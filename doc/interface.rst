@@ -146,8 +146,8 @@ p0, at which the transfer is captured).
 - The clk side drops the acknowledge at the third clk edge after the request
   falls.
 
-At 137.5 and 50 MHz an uncontended transfer takes five or six pclk cycles
-from p0 to PREADY.
+At 137.5 and 50 MHz PREADY of an uncontended transfer rises at the fourth or
+fifth pclk edge after p0.
 
 Table access timing
 ~~~~~~~~~~~~~~~~~~~
@@ -188,12 +188,14 @@ Where requests meet
      - PSLVERR, no effect.
    * - An APB transfer while the clk domain is in reset, or whose request
        or acknowledge is in flight when the clk domain enters reset
-     - Ends with PSLVERR within about three pclk cycles of the reset being
-       seen, and never hangs. A TABLE_DATA write ended so may have landed,
-       in both copies or in neither. Any other write ended so has no lasting
-       effect, since the reset restores the registers.
-   * - A transfer whose acknowledge reaches the APB side at the same edge
-       as the reset flag
+     - Ends with PSLVERR at the third pclk edge after the reset flag is set,
+       unless its acknowledge was synchronized before the flag, in which
+       case it ends with OKAY. It never hangs. A TABLE_DATA write that
+       overlaps the reset may have landed, in both copies or in neither,
+       whichever way it ends. Any other write that overlaps it has no
+       lasting effect, since the reset restores the registers.
+   * - A transfer whose acknowledge and reset flag are seen at the same
+       pclk edge
      - The reset flag wins: PSLVERR.
    * - An APB transfer in the first cycles after the clk-domain reset ends
      - PSLVERR while the synchronized reset flag is still set (up to four
