@@ -1,0 +1,5 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(MACRO_LEF)
+read_def $::env(PLACED_DEF)
+write_verilog $::env(PLACED_NETLIST)
