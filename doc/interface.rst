@@ -68,7 +68,8 @@ qualified by their valid, with no backpressure.
      - out
      - pclk
      - read data, valid with PREADY of a read; holds the last read data
-       otherwise (0 after ``presetn``)
+       otherwise (0 after ``presetn``). A read refused by the clk side
+       returns 0; a transfer ended by the reset flag leaves it unchanged
    * - ``apb_pready``
      - 1
      - out

@@ -86,7 +86,9 @@ that edge: bit 0 ``apb_pready``, bit 1 ``apb_pslverr``, bits 33:2
 
 ``case.txt``: ``key value`` lines: ``clk_cycles N``, ``pclk_cycles M``,
 ``period_ns 7.2727``, and for the workload ``window_start K`` and
-``window_end K`` (clk edges of the sustained window). The model places APB
+``window_end K`` (clk edges of the sustained window, both included) and one
+``marker K`` line for each marker observation (K is the clk edge that
+captures it). The model places APB
 transfers in the pclk trace with the wait states that it predicts, so the
 bench replays both traces without reacting to PREADY; a PREADY that comes
 early or late shows as a mismatch.

@@ -1,0 +1,105 @@
+Dhulera-DPD integration notes
+=============================
+
+Dhulera-DPD is one hard block of the transmitter chip, a flat layout in IHP
+SG13G2 with ten SRAM macros inside. These notes give what the chip needs to
+place, connect, power and time it. Ports and registers are specified in the
+Dhulera-DPD interface specification.
+
+Placement and pins
+------------------
+
+The outline is a rectangle twice as wide as tall. The block sits between the
+resampler, which abuts it on the west, and the upconverter on the east, with
+the observation decimator also on the east. Pins are on their sides as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``in0_*`` at band 0's channel (upper half), ``in1_*`` at band 1's
+       channel (lower half)
+   * - east
+     - ``out0_*`` and ``obs0_*`` at band 0's channel, ``out1_*`` and
+       ``obs1_*`` at band 1's
+   * - north
+     - ``apb_*``, above the west strip
+   * - south
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``,
+       ``scan_en``, and ``scan_in``, ``scan_out`` spread along the south edge
+
+The exact pin order is written by the floorplan step into the hand-off
+folder with the LEF.
+
+Routing and power
+-----------------
+
+- The block's signals use Metal1 to Metal5. TopMetal1 carries the block's
+  supply pins (VDD, VSS) as straps. TopMetal2 is free for the chip.
+- The chip must feed the block's TopMetal1 straps from its TopMetal2 grid
+  at their crossings. The block's static IR drop is judged with its sources
+  at those crossings, not on every TopMetal1 strap, which would hide the
+  drop. The block keeps within 3% per rail of its own at about 110 mW (the
+  twenty macro ports busy every cycle take about 82 mW of that at typical);
+  the chip's share of the drop comes on top.
+- Over the macros Metal1 to Metal4 are blocked inside the block; nothing of
+  the chip may cross the block below TopMetal2.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - requirement
+   * - ``clk``
+     - 137.5 MHz, the sample clock of both bands; the input and output
+       sample ports are timed to it with 2.9 ns outside on each side, and
+       the observation ports with 3.6 ns
+   * - ``pclk``
+     - 50 MHz, asynchronous to ``clk``; APB ports with 9 ns outside
+   * - ``rst_n``
+     - asynchronous, active low; must be low at a rising edge of ``clk``
+       with the clock running (the block synchronizes both its assertion and
+       its release)
+   * - ``presetn``
+     - asynchronous assertion, active low; released inside the block
+       through a two-flop synchronizer
+   * - ``test_mode``, ``scan_en``
+     - 0 in functional mode; 1 during scan shift, when both clocks run at
+       25 MHz from one tester edge
+
+Port budgets are measured from the mean clock arrival at the block's
+registers, so the chip's clock tree must deliver ``clk`` to the block pin
+with the insertion delay that the block's timing views state.
+
+Sample timing
+-------------
+
+- Port to port latency is 8 ``clk`` cycles for every sample, independent of
+  every setting, so the band alignment into the DAC can be fixed.
+- The observation is aligned by the register ``LOOP_DELAY`` (2 to 255
+  cycles), which software sets to the measured loop delay from the output
+  port to the observation port.
+- An observation reaches the gain in use 6 cycles after it is captured.
+
+Functional ECO revision
+-----------------------
+
+The ECO revision adds a leakage step: with ``CTRL[8]`` set, each update also
+moves the stored gain one LSB toward nominal (1.0, 0). The requirement gives
+one nominal for every stored gain, so the memory tap (tap 1) is pulled
+toward (1.0, 0) as well, although its identity value is 0. Software that
+uses the leakage step on the memory tap must take this into account. The
+base revision ignores ``CTRL[8]``, which reads 0.
+
+Scan
+----
+
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. The pclk-domain
+flip-flops head one chain, followed by a lockup latch into the clk domain.
+The clock gates are transparent while ``scan_en`` is high.
