@@ -80,6 +80,24 @@ class Levels:
         return (1, round(radius * math.cos(angle)), round(radius * math.sin(angle)))
 
 
+class Thresholds:
+    """Samples exactly at and just below every level threshold, on both axes."""
+
+    def __init__(self, rotate):
+        samples = []
+        for level in range(1, 16):
+            for radius in (128 * level, 128 * level - 1):
+                for sign in (1, -1):
+                    samples += [(sign * radius, 0), (0, sign * radius)]
+        self.samples = samples[rotate:] + samples[:rotate]
+        self.index = 0
+
+    def __call__(self, edge):
+        xi, xq = self.samples[self.index % len(self.samples)]
+        self.index += 1
+        return (1, sat(xi, 12), sat(xq, 12))
+
+
 class Mirror:
     """Observation equal to the aligned input less an error, for scripted updates."""
 
@@ -368,6 +386,12 @@ def case_tables(case):
                 case.write(ADDR_TABLE_ADDR, table_addr(band, tap, bin_, bin_ & 1))
                 case.read(ADDR_TABLE_DATA)
         case.run(40)
+
+    # LEVEL THRESHOLDS
+    harness.sources = [Thresholds(0), Thresholds(37)]
+    case.run(130)
+    harness.sources = [Traffic(45, radius=(0, 700)), Traffic(46, radius=(0, 700))]
+    case.run(20)
 
     # REFUSED WHILE A LEARNER RUNS
     harness.observers = [Mirror(harness, band, 14, error=random_error(40), seed=44 + band)
