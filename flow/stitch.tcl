@@ -1,0 +1,386 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage gplace
+set block [ord::get_db_block]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_near {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# FREE AREA BY BIN
+set bin [dbu 10.0]
+set core [$block getCoreArea]
+set columns [expr {([$core xMax] - [$core xMin]) / $bin}]
+set rows [expr {([$core yMax] - [$core yMin]) / $bin}]
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set free($column,$row) [expr {$bin * $bin}]
+  }
+}
+proc block_box {box} {
+  global bin core free blocked columns rows
+  set first_column [expr {max(0, ([$box xMin] - [$core xMin]) / $bin)}]
+  set last_column [expr {min($columns - 1, ([$box xMax] - [$core xMin]) / $bin)}]
+  set first_row [expr {max(0, ([$box yMin] - [$core yMin]) / $bin)}]
+  set last_row [expr {min($rows - 1, ([$box yMax] - [$core yMin]) / $bin)}]
+  for {set column $first_column} {$column <= $last_column} {incr column} {
+    for {set row $first_row} {$row <= $last_row} {incr row} {
+      set free($column,$row) 0
+      set blocked($column,$row) 1
+    }
+  }
+}
+foreach blockage [$block getBlockages] {
+  block_box [$blockage getBBox]
+}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    block_box [$inst getBBox]
+    continue
+  }
+  lassign [center $inst] x y
+  set column [expr {min($columns - 1, max(0, ($x - [$core xMin]) / $bin))}]
+  set row [expr {min($rows - 1, max(0, ($y - [$core yMin]) / $bin))}]
+  set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  set free($column,$row) [expr {max(0, $free($column,$row) - $area)}]
+}
+
+# SPARE GATES
+# Each group is spread over the nearest square of bins, a few times its own
+# area, that the group does not fill beyond the spare density. Its inputs are
+# tied low and every cell is kept from repair.
+set cells {}
+set spare_area 0
+foreach item $::env(SPARE_CELLS) {
+  lassign [split $item :] cell count
+  set master [find_master $cell]
+  for {set k 0} {$k < $count} {incr k} {
+    lappend cells $cell
+    incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+}
+set side [expr {int(ceil(sqrt($::env(SPARE_SPREAD) * double($spare_area)) / $bin))}]
+
+set spare_count 0
+set group_index 0
+foreach pattern $::env(SPARE_NEAR) {
+  set sum_x 0
+  set sum_y 0
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst isPlaced]} {
+      lassign [center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "no placed cells match $pattern"
+  }
+  set middle_x [expr {$sum_x / $found}]
+  set middle_y [expr {$sum_y / $found}]
+
+  set best ""
+  for {set column 0} {$column <= $columns - $side} {incr column} {
+    for {set row 0} {$row <= $rows - $side} {incr row} {
+      set room 0
+      set open 1
+      for {set dx 0} {$dx < $side && $open} {incr dx} {
+        for {set dy 0} {$dy < $side} {incr dy} {
+          set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+          if {[info exists blocked($key)]} {
+            set open 0
+            break
+          }
+          set room [expr {$room + $free($key)}]
+        }
+      }
+      set window [expr {$side * $side * $bin * $bin}]
+      if {!$open || $window - $room + $spare_area > $::env(SPARE_DENSITY) * $window} {
+        continue
+      }
+      set x [expr {[$core xMin] + ($column + $side / 2.0) * $bin}]
+      set y [expr {[$core yMin] + ($row + $side / 2.0) * $bin}]
+      set distance [expr {hypot($x - $middle_x, $y - $middle_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $column $row $x $y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no room for the spare group near $pattern"
+  }
+  lassign $best distance first_column first_row window_x window_y
+
+  set per_row [expr {int(ceil(sqrt([llength $cells])))}]
+  set pitch [expr {$side * $bin / double($per_row)}]
+  set inputs {}
+  set spares {}
+  set index 0
+  foreach cell $cells {
+    set spare [odb::dbInst_create $block [find_master $cell] "spare_${group_index}_$index"]
+    place_near $spare [expr {round([$core xMin] + $first_column * $bin + ($index % $per_row + 0.5) * $pitch)}] \
+      [expr {round([$core yMin] + $first_row * $bin + ($index / $per_row + 0.5) * $pitch)}]
+    lappend spares $spare
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    incr index
+  }
+  for {set dx 0} {$dx < $side} {incr dx} {
+    for {set dy 0} {$dy < $side} {incr dy} {
+      set blocked([expr {$first_column + $dx}],[expr {$first_row + $dy}]) 1
+    }
+  }
+  set tie_index 0
+  foreach group [tie_groups $inputs] {
+    set tie [make_tie "spare_${group_index}_tie_$tie_index" 0 $group]
+    lassign [center [[lindex $group 0] getInst]] x y
+    place_near $tie $x $y
+    incr tie_index
+  }
+  foreach inst $spares {
+    $inst setDoNotTouch 1
+  }
+  puts [format "spare group %d near %s: %d cells and %d tie cells at %.1f %.1f, %.1f um from the middle at %.1f %.1f" \
+          $group_index $pattern [llength $cells] $tie_index [microns $window_x] [microns $window_y] \
+          [microns $distance] [microns $middle_x] [microns $middle_y]]
+  incr spare_count [llength $cells]
+  incr group_index
+}
+
+# CLOCK DOMAINS
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set net "NULL"
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input != "NULL"} {
+        set net [$input getNet]
+        break
+      }
+    }
+  }
+  return ""
+}
+
+set flops {pclk {} clk {}}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [$inst findITerm CLK]]
+  if {![dict exists $flops $clock]} {
+    error "scan flip-flop [$inst getName] is clocked from '$clock'"
+  }
+  lassign [center $inst] x y
+  dict lappend flops $clock [list $x $y $inst]
+}
+
+# CHAIN ORDER
+# Chains are balanced to one flip-flop, and the pclk flip-flops head chain 0.
+# The first half of the chains takes the northern flip-flops and the second
+# half the southern ones, so that no chain crosses the spine. Each chain takes
+# a slab of its half from west to east and runs up and down narrow columns,
+# so it starts and ends at the southern side of its half.
+proc serpentine {items} {
+  set count [llength $items]
+  if {$count == 0} {
+    return {}
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set width [expr {max(1, [lindex $xs end] - [lindex $xs 0])}]
+  set height [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
+  set columns [expr {2 * max(1, round(sqrt($count * double($width) / $height) / 2))}]
+  set by_x [lsort -integer -index 0 $items]
+  set order {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * $count / $columns}]
+    set last [expr {($column + 1) * $count / $columns - 1}]
+    set part [lsort -integer -index 1 [lrange $by_x $first $last]]
+    if {$column % 2} {
+      set part [lreverse $part]
+    }
+    lappend order {*}$part
+  }
+  return $order
+}
+
+set chains $::env(SCAN_CHAINS)
+set pclk_flops [dict get $flops pclk]
+set total [expr {[llength $pclk_flops] + [llength [dict get $flops clk]]}]
+set north_count [expr {-[llength $pclk_flops]}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length($chain) [expr {$total / $chains + ($chain < $total % $chains)}]
+  if {$chain < $chains / 2} {
+    incr north_count $length($chain)
+  }
+}
+set by_y [lsort -integer -decreasing -index 1 [dict get $flops clk]]
+set halves [list [lsort -integer -index 0 [lrange $by_y 0 [expr {$north_count - 1}]]] \
+                 [lsort -integer -index 0 [lrange $by_y $north_count end]]]
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {$chain == $chains / 2} {
+    set start 0
+  }
+  set half [lindex $halves [expr {$chain >= $chains / 2}]]
+  set count $length($chain)
+  if {$chain == 0} {
+    set head [serpentine $pclk_flops]
+    set count [expr {$count - [llength $head]}]
+  } else {
+    set head {}
+  }
+  set body [serpentine [lrange $half $start [expr {$start + $count - 1}]]]
+  incr start $count
+  set order($chain) [lmap item [concat $head $body] {lindex $item 2}]
+  set pclk_count($chain) [llength $head]
+}
+
+proc is_sync {inst} {
+  foreach pattern $::env(SCAN_SYNC) {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set last [expr {[llength $order($chain)] - 1}]
+  for {set k $last} {$k > $pclk_count($chain) && [is_sync [lindex $order($chain) $k]]} {incr k -1} {}
+  if {$k != $last} {
+    set swap [lindex $order($chain) $k]
+    lset order($chain) $k [lindex $order($chain) $last]
+    lset order($chain) $last $swap
+  }
+  if {[is_sync [lindex $order($chain) end]]} {
+    error "chain $chain ends on a synchronizer"
+  }
+}
+
+# STITCHING
+# A long hop gets a buffer beside the flip-flop that drives it, so that its
+# wire does not load the functional net of that flip-flop.
+proc distance {from to} {
+  lassign [center $from] from_x from_y
+  lassign [center $to] to_x to_y
+  return [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
+}
+
+proc hop_buffer {inst net name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [find_master $::env(SCAN_HOP_BUFFER)] $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  lassign [center $inst] x y
+  place_near $buffer $x $y
+  return $out
+}
+
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set chain_file [open $::env(SCAN_CHAIN_FILE) w]
+puts $chain_file "# Scan chains of $design, written by flow/stitch.tcl. Chain k runs from scan_in\[k\] to scan_out\[k\]."
+puts $chain_file "chain\tposition\tinstance\tcell\tclock"
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  set position 0
+  set previous ""
+  foreach inst $order($chain) {
+    set scan_data [$inst findITerm SCD]
+    if {$previous ne "" && [distance $previous $inst] > [dbu $::env(SCAN_HOP_LIMIT)]} {
+      set net [hop_buffer $previous $net "scan_hop_${chain}_$position"]
+    }
+    $scan_data connect $net
+    set net [output_net [$inst findITerm Q] "scan_${chain}_$position"]
+    set previous $inst
+    set clock [expr {$position < $pclk_count($chain) ? "pclk" : "clk"}]
+    puts $chain_file "$chain\t$position\t[$inst getName]\t[[$inst getMaster] getName]\t$clock"
+    incr position
+
+    # The latch holds the last pclk bit through the high phase of pclk, so the
+    # first clk flip-flop takes it safely whatever the skew between the trees.
+    if {$position == $pclk_count($chain)} {
+      set lockup [odb::dbInst_create $block [find_master $::env(SCAN_LOCKUP_CELL)] "scan_lockup_$chain"]
+      [$lockup findITerm D] connect $net
+      [$lockup findITerm GATE_N] connect [[$inst findITerm CLK] getNet]
+      set tie [make_tie "scan_lockup_${chain}_tie" 1 [list [$lockup findITerm RESET_B]]]
+      lassign [center $inst] x y
+      place_near $lockup $x $y
+      place_near $tie $x $y
+      set net [output_net [$lockup findITerm Q] "scan_lockup_${chain}_q"]
+      puts $chain_file "$chain\t$position\tscan_lockup_$chain\t$::env(SCAN_LOCKUP_CELL)\tpclk"
+      incr position
+    }
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old [$scan_out getNet]
+  if {$old != "NULL"} {
+    $scan_out disconnect
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal] && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  set out_name "scan_out\[$chain\]"
+  if {[$block findNet $out_name] != "NULL"} {
+    set out_name "scan_out_$chain"
+  }
+  set out_net [odb::dbNet_create $block $out_name]
+  $scan_out connect $out_net
+  set buffer [odb::dbInst_create $block [find_master $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out_net
+  lassign [center $inst] x y
+  place_near $buffer $x $y
+}
+close $chain_file
+
+puts "scan chains: $chains, [llength $pclk_flops] pclk and [llength [dict get $flops clk]] clk flip-flops"
+puts "spare cells: $spare_count"
+
+save_stage stitch
