@@ -1,7 +1,7 @@
 // Shared widths of the predistorter datapath.
 package dpd_pkg;
 
-  parameter int ERROR_WIDTH = 8;
+  parameter int ERROR_WIDTH = 6;
 
   parameter int SAMPLE_WIDTH = 12;
   parameter int GAIN_WIDTH   = 16;
