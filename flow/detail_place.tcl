@@ -46,5 +46,8 @@ report_wns
 report_tns
 report_worst_slack -min
 
+# SUPPLIES
+global_connect
+
 save_stage place
 write_def [file join $reports $design.def]

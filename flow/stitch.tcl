@@ -383,4 +383,9 @@ close $chain_file
 puts "scan chains: $chains, [llength $pclk_flops] pclk and [llength [dict get $flops clk]] clk flip-flops"
 puts "spare cells: $spare_count"
 
+# SUPPLIES
+# Chain buffers, lockup latches and spares are new since the grid was built,
+# so their supply pins are joined here.
+global_connect
+
 save_stage stitch

@@ -1,0 +1,16 @@
+# CONTINUOUS INTEGRATION
+# The test command of the README. Each step stops the run on failure.
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-function check-supplies
+
+CI_STEPS := ci-function unit flow-place check-floorplan check-supplies equivalence early checks checks-placed
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
+
+check-supplies: $(BUILD)/flow/place/$(TOP).odb
+	python3 scripts/check_supplies.py --def $(BUILD)/flow/place/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
