@@ -84,6 +84,9 @@ $(FLOW_OUT)/$(1)/$(TOP).odb: $(FLOW_OUT)/$(1)/inputs.sha256
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
+# The floorplan starts from the synthesized netlist.
+$(FLOW_OUT)/floorplan/inputs.sha256: $(NETLIST)
+
 .PHONY: layout-inputs floorplan place flow-place check-floorplan placement-picture early
 layout-inputs:
 
