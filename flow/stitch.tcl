@@ -271,16 +271,35 @@ proc is_sync {inst} {
   }
   return 0
 }
+# A flip-flop whose RESET_B is tied has no reset value, so scan_out would be
+# unknown after reset in functional mode if a chain ended on one.
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc fit_to_end {inst} {
+  return [expr {![is_sync $inst] && [has_reset $inst]}]
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {[llength $order($chain)] - 1}]
-  for {set k $last} {$k > $pclk_count($chain) && [is_sync [lindex $order($chain) $k]]} {incr k -1} {}
+  for {set k $last} {$k > $pclk_count($chain) && ![fit_to_end [lindex $order($chain) $k]]} {incr k -1} {}
   if {$k != $last} {
     set swap [lindex $order($chain) $k]
     lset order($chain) $k [lindex $order($chain) $last]
     lset order($chain) $last $swap
   }
-  if {[is_sync [lindex $order($chain) end]]} {
-    error "chain $chain ends on a synchronizer"
+  if {![fit_to_end [lindex $order($chain) end]]} {
+    error "chain $chain ends on a synchronizer or on a flip-flop without reset"
   }
 }
 

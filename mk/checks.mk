@@ -122,5 +122,5 @@ $(CHECKS_BUILD)/scan/fault/$(TOP).v: $(CHECKS_BUILD)/scan/$(TOP).v $(CHECKS_CHAI
 # GROUPS
 .PHONY: checks checks-placed checks-faults
 checks: xcheck xcheck-netlist check-macro-enables check-reset-sync recurrence-slack
-checks-placed: scan-shift recurrence-slack-placed
+checks-placed: scan-shift xcheck-placed recurrence-slack-placed
 checks-faults: xcheck-fault check-structure-faults recurrence-slack-fault scan-shift-fault

@@ -247,3 +247,15 @@ Not checked
   mode.
 - The routed netlist has not been checked yet. The structure checks and the
   scan simulation read it unchanged once it is written.
+
+Scan outputs after stitching
+----------------------------
+
+The four-state check on the first stitched netlist failed: ``scan_out`` was
+unknown after reset in functional mode, because several chains ended on data
+registers without reset (``u_band0.u_delay.write_word[31]`` among them). The
+stitching now swaps into the last place of each chain the nearest flip-flop
+that has a reset and is not a synchronizer stage, and stops with an error if
+it finds none. ``make xcheck-placed`` runs the check on the netlist written
+from the placed design and passes (band 0 1,039 and band 1 1,023 valid
+outputs, 33 transfers, 4 refused, every control output known).
