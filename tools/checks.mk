@@ -7,7 +7,7 @@ XCHECK_BENCH := tests/xcheck/dhulera_dpd_xcheck_tb.sv
 XCHECK_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_POPPY := timeout 120 poppy sim --timescale 1ns/1ps --threads 1 --seed 1 --top dhulera_dpd_xcheck_tb
 
-.PHONY: xcheck xcheck-netlist xcheck-fault scan-shift scan-shift-fault
+.PHONY: xcheck xcheck-netlist xcheck-placed xcheck-fault scan-shift scan-shift-fault
 
 # A run passes only on exit 0 with XCHECK PASS in its log.
 define xcheck-judge
@@ -24,6 +24,13 @@ xcheck-netlist: $(CHECKS_NETLIST) $(XCHECK_BENCH)
 	@mkdir -p $(XCHECK_BUILD)
 	@$(XCHECK_POPPY) -nospecify $(XCHECK_LIBS) $(CHECKS_NETLIST) $(XCHECK_BENCH) > $(XCHECK_BUILD)/netlist.log 2>&1; \
 	$(call xcheck-judge,$(XCHECK_BUILD)/netlist.log)
+
+# The stitched netlist ends each chain on a flip-flop with a reset, so scan_out
+# is known after reset in functional mode too.
+xcheck-placed: $(CHECKS_BUILD)/scan/$(TOP).v $(XCHECK_BENCH)
+	@mkdir -p $(XCHECK_BUILD)
+	@$(XCHECK_POPPY) -nospecify $(XCHECK_LIBS) $< $(XCHECK_BENCH) > $(XCHECK_BUILD)/placed.log 2>&1; \
+	$(call xcheck-judge,$(XCHECK_BUILD)/placed.log)
 
 # The input port valid of the envelope loses its reset in this copy, so it
 # carries an unknown into the sample path when the reset ends.
