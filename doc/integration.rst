@@ -40,9 +40,13 @@ Routing and power
 - The block's signals use Metal1 to Metal5. TopMetal1 carries the block's
   supply pins (VDD, VSS) as straps. TopMetal2 is free for the chip.
 - The chip must feed the block's TopMetal1 straps from its TopMetal2 grid
-  at their crossings. The block's static IR drop is judged with its sources
-  at those crossings, not on every TopMetal1 strap, which would hide the
-  drop. The block keeps within 3% per rail of its own at about 110 mW (the
+  at their crossings. The block's TopMetal1 straps run north to south, 3 um
+  wide, one VDD and one VSS in every 90 um. The block's static IR drop is
+  judged with its sources at assumed crossings only, not on the whole of
+  every TopMetal1 strap, which would hide the drop: VDD at y = 100 um and
+  every 200 um above, VSS at y = 200 um and every 200 um above, on every
+  strap of the net. The chip's TopMetal2 grid must cross the block at least
+  that densely. The block keeps within 3% per rail of its own at about 110 mW (the
   twenty macro ports busy every cycle take about 82 mW of that at typical);
   the chip's share of the drop comes on top.
 - Over the macros Metal1 to Metal4 are blocked inside the block; nothing of
