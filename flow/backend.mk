@@ -1,0 +1,74 @@
+# RUN
+# Pinned so that runs repeat. Raise to 8 only when the machine is otherwise idle.
+ROUTE_THREADS ?= 4
+
+# CORNERS
+KIT_LIB          ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FAST_LIBS        ?= $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+TYP_LIBS         ?= $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+ROUTE_CORNERS     = slow fast
+EXTRACTION_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# PORTS
+PORT_BUFFER = sg13g2_buf_4
+
+# CLOCK TREE
+CTS_CLUSTER_SIZE = 8
+CTS_MAX_SKEW     = 0.05
+MACRO_CLOCK_PINS = A_CLK B_CLK
+MACRO_CLOCK_LEAD = 0.4
+
+# CLOCK GATES
+CLOCK_GATE_CELL      = sg13g2_slgcp_1
+CLOCK_GATE_INPUT     = CLK
+CLOCK_GATE_OUTPUT    = GCLK
+GATE_LIFT_LIMIT      = 0.06
+GATE_LIFT_STEP       = 0.15
+GATE_LIFT_LEVELS     = 3
+GATE_LIFT_PASSES     = 4
+GATE_LIFT_MACRO_RISE = 0.03
+
+# SHIFT BALANCE
+BALANCE_REFERENCE   = clk
+BALANCE_CLOCKS      = pclk
+BALANCE_BUFFER      = sg13g2_buf_2
+BALANCE_TOLERANCE   = 0.05
+BALANCE_MAX_BUFFERS = 40
+
+# TIMING REPAIR
+# The router's extraction reads long paths of weak gates about 0.4 ns better
+# than sign-off does at the slow corner, so setup repair aims past zero.
+SETUP_MARGIN      = 0.2
+SETUP_UNCERTAINTY = 0.22
+HOLD_UNCERTAINTY  = 0.05
+HOLD_MARGIN       = 0.05
+MACRO_HOLD_MARGIN = 0.1
+SHIFT_HOLD_MARGIN = 0.03
+
+# GLOBAL ROUTE
+# Metal2 is kept light because crowding it slows the detailed route most.
+GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ANTENNA_CELL    = sg13g2_antennanp
+ANTENNA_MARGIN  = 30
+
+# DETAILED ROUTE
+# A route still open after the time limit stops with its markers and fails.
+DRT_END_ITER   = 64
+DRT_SEED       = 0
+DRT_TIME_LIMIT = 5400
+
+# FINISH
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS
+KLAYOUT_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+LAYER_MAP    ?= $(KLAYOUT_TECH)/sg13g2.map
+CELL_GDS     ?= $(KIT_LIB)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS    ?= $(KIT_LIB)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+# CLOCK REPORT
+CLOCK_CORNERS     = slow typ fast
+CLOCK_SKEW_BUDGET = 0.15
+MACRO_LEAD_RANGE  = 0.3 0.5
