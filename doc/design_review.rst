@@ -112,7 +112,9 @@ table at the end.
      - The unconditional scan-input checks time the path from the pclk
        lockup latch into the clk domain in ``func``.
      - low
-     - A false path in ``func`` only, with its reason.
+     - The path stays under the pclk-to-clk crossing bound (one clk
+       period, hold false-pathed) in ``func``. A false path would remove
+       that bound, which the sign-off requires of every crossing.
      - sign-off exceptions and constrained checks in both modes
    * - R12
      - The leakage step pulls the memory tap toward (1.0, 0), while its

@@ -1,0 +1,84 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are in ns at the slow
+corner in ``func`` unless noted, hold at the fast corner after the clock
+tree and at the slow corner with ideal clocks before it. Area is the
+standard-cell area. The records beside this table give the paths and the
+reasoning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis, ERROR_WIDTH 8
+     - synthesis
+     - 0.02 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 550,385
+     - synthesis
+   * - ERROR_WIDTH sweep, 6 chosen
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 535,903
+     - synthesis
+   * - trial of the leakage step
+     - synthesis of one accumulator
+     - 2.86 (recurrence)
+     - 
+     - 
+     - 
+     - 
+     - 14,198
+     - trial_recurrence
+   * - first placement, ERROR_WIDTH 8, recurrence at 2.15
+     - detailed placement
+     - 0.276
+     - 0
+     - -0.620 (ideal clocks)
+     - 0
+     - 
+     - 
+     - floorplan, checks
+   * - placement, ERROR_WIDTH 6, chains ending on reset flip-flops
+     - detailed placement
+     - 0.494
+     - 0
+     - -0.614 (ideal clocks)
+     - 0
+     - 
+     - 1,608,776 with macros
+     - floorplan, checks
+   * - first routed layout, shift hold failing
+     - GDS
+     - 
+     - 
+     - -1.47 (shift, slow)
+     - 0
+     - 0
+     - 
+     - backend
+   * - final layout, placement database 4a69117390b2
+     - GDS
+     - 0.460
+     - 0
+     - 0.042
+     - 0
+     - 0
+     - 
+     - backend
