@@ -477,3 +477,12 @@ reserved for that bit. The requirement gives one nominal for every stored
 gain, so the memory tap is also pulled toward (1.0, 0), although its identity
 value is 0. A group of spare gates, sized from a trial synthesis of the
 patched recurrence, stands beside each accumulator.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at ERROR_WIDTH 6. Later RTL changes need a reason from a
+report, a review finding or a failing test. The 52% starting utilization of
+the first synthesis at that width (535,903 um2 of standard cells and the ten
+macros) gave a core of 2403.84 x 1202.04 um and a die of 2424.00 x
+1224.72 um, 2.969 mm2, in the placement run with database 4a69117390b2.

@@ -1,0 +1,67 @@
+Whole sign-off runs
+===================
+
+First whole run
+---------------
+
+The first ``make signoff`` on the final layout (placement database
+4a69117390b2, ERROR_WIDTH 6) took 43 minutes on 8 cores, 26 of them in DRC.
+It passed 27 checks and failed three:
+
+::
+
+   FAIL  structure    4 of 6 items passed
+           fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup_0
+           fail unread_input: 3 unread inputs not listed under [[allow]] what = "unread_input":
+             apb_paddr[0], apb_paddr[1], apb_penable
+   FAIL  crossings    1 of 2 items passed
+           fail unlisted/func: 2000 crossings with no [[crossing]] entry
+   ERROR record       runs/signoff.csv has no row for dhulera_dpd
+
+The latch is the lockup latch of the scan chain and the three inputs are
+unread by design (word addresses, and a bridge that captures at the setup
+phase), so they are listed with their reasons. Every crossing now has an
+entry: the request and acknowledge as synchronizers, both resets, the held
+transfer and the held read data as qualified data, and the reset flag as
+``other``, since the sign-off cannot follow an asynchronous set and the
+project's reset-structure check holds it instead. With those entries
+``--only structure,crossings`` passes (7 of 7 and 8 of 8 items).
+
+Among the checks that passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack (every mode and corner)
+     - 0.657 ns
+   * - hold slack (every mode and corner)
+     - 0.092 ns
+   * - power at the workload
+     - 106.05 mW
+   * - die area
+     - 2.969 mm2 (2424.00 x 1224.72 um)
+   * - core area
+     - 2.890 mm2
+   * - standard-cell area
+     - 687,270 um2
+   * - wire length
+     - 2.93 m
+   * - cells in the synthesized netlist
+     - 37,407 (all cells)
+
+The drop check passed with the sources at the assumed TopMetal2 crossings
+(156 VDD and 162 VSS points). LVS and DRC passed with the SRAMs as black
+boxes, and DRC did not check density. The RTL check proved 16,377 of 16,999
+compare points; the other 622, inside the actuator multipliers, rest on
+20,000 random cycles.
+
+The own scripts run by ``make signoff`` passed except the clock report,
+whose register skew (0.455 ns slow, 0.291 typical, 0.190 fast) is over the
+0.15 ns of the stage budget. It stays open in the pending list.
+
+Second whole run
+----------------
+
+Run with ``--record`` after the listing above. Its result is in the README.
