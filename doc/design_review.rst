@@ -75,8 +75,8 @@ table at the end.
      - The flag store is cleared by the reset, so such entries make no
        update.
      - bench runs ``reset_clk`` and ``loop_delay`` (learner re-enabled at
-       once with a loop delay of 255); gate-level runs from random start
-       states
+       once with a loop delay of 255) on the RTL and both netlists; the
+       four-state simulation of both netlists from an unknown start
    * - R7
      - With the actuator bypassed the learner and canceller run open loop
        and saturate.
@@ -162,18 +162,38 @@ table at the end.
 State
 -----
 
+The state is that of the layout of the RTL freeze (ERROR_WIDTH 6) and its
+whole sign-off run recorded in ``runs/signoff.csv``.
+
 .. list-table::
    :header-rows: 1
 
    * - #
      - state
-   * - R1 to R7, S1 to S4
-     - open until the bench runs pass on the RTL and both netlists
+   * - R1 to R7, S1, S2
+     - pass: every bench run named above passes on the RTL, the synthesized
+       netlist and the routed netlist in the sign-off bench check; for R5
+       and R6 the four-state simulation of both netlists shows no unknown
+       control output after reset. No gate-level run from random two-state
+       start values was made
+   * - S3
+     - pass: recovery and removal of the clk-domain reset are met at every
+       corner in sign-off timing, the reset-structure check passes and
+       ``reset_clk`` passes
+   * - S4
+     - pass: the crossings check and ``reset_phase``
    * - R8
-     - open: trial synthesis and spare groups
-   * - R9, R11
-     - open: first full sign-off run
+     - closed: the trial synthesis is recorded in the runs, and a group of
+       260 spare cells stands beside each of the four accumulators in the
+       placed and routed design; the recurrence keeps 2.72 ns after routing
+   * - R9
+     - closed: 106 mW at the workload, and the ir check passes with the
+       sources at the assumed TopMetal2 crossings (integration notes)
    * - R10
-     - open: floorplan script and placement check
+     - closed: the floorplan script takes the strip width from the core
+       width, and the placement check in CI passes
+   * - R11
+     - closed: the crossing bound holds in ``func`` and sign-off timing
+       passes in both modes
    * - R12
-     - settled in the specification
+     - settled in the specification; the ECO's cases are not written yet

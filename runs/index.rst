@@ -82,3 +82,21 @@ reasoning.
      - 0
      - 
      - backend
+   * - first whole sign-off, FAIL on listing and record
+     - sign-off
+     - 0.657 (sign-off)
+     - 0
+     - 0.092 (sign-off)
+     - 0
+     - 0
+     - 687,268
+     - signoff
+   * - second whole sign-off with ``--record``, SIGNOFF PASS
+     - sign-off
+     - 0.657 (sign-off)
+     - 0
+     - 0.092 (sign-off)
+     - 0
+     - 0
+     - 687,268
+     - signoff
