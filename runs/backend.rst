@@ -213,6 +213,33 @@ Open
 - Register skew is over the 0.15 ns budget at all three corners (0.455,
   0.291 and 0.190 ns). A gated branch of the register file and the east end
   of band 1's tap 0 accumulator set it.
+
+Skew by branch
+--------------
+
+The slow-corner arrivals of the clock report on the final layout
+(placement database 4a69117390b2, rebuilt from a clean build folder with the
+same figures) were read against each register's chain of tree cells up to
+the clock port:
+
+- 95% of the 4,522 clk registers lie within -0.077 and +0.132 ns of the
+  mean, 99% within +0.251 ns. The ungated registers alone spread over
+  0.228 ns (-0.099 to +0.129 ns), the west column of the core about
+  0.1 ns later than the east.
+- The 234 registers later than +0.13 ns all sit behind clock gates. Most
+  belong to small gated groups of the register file, the envelope's port
+  registers and the bridge's held transfer (8 to 41 registers each). Their
+  gate hangs at a leaf buffer and drives a subtree of two or three more
+  levels, so they come 0.2 to 0.36 ns late; the latest are the 16
+  registers of the second event counter of band 0.
+- The gated groups of the accumulators, at the full depth of the tree,
+  lie within -0.067 and +0.040 ns, except the 40 registers behind one
+  stage gate of band 1's tap 0 accumulator.
+
+Moving the small groups' gates higher would leave the spread of the
+ungated registers, which is itself over the budget, so a tree balanced
+after routing is needed to meet it; the one trial of that (above) cost
+setup slack and insertion delay. The item stays open.
 - DRC and LVS of the GDS, antenna checks on the GDS and power were not run
   here.
 - The congestion picture shows OpenROAD's global route, since OpenROAD

@@ -71,3 +71,26 @@ above, took 44 minutes on 8 cores, 2,633 s of them in DRC. It ended
 above (setup 0.657 ns, hold 0.092 ns, 106.05 mW, die 2.9687 mm2, core
 2.8895 mm2, standard cells 687,268 um2, 2.93 m of wire, 37,407 cells). The
 own scripts gave the same results as before: all pass but the clock report.
+
+Third whole run
+---------------
+
+``make signoff SIGNOFF_ARGS=--record`` from an empty build folder rebuilt
+the layout from synthesis (about 5 minutes to GDS on 4 threads; the
+placement database again had the prefix 4a69117390b2) and ran the whole
+sign-off in 28 minutes, 1,275 s of them in DRC:
+
+::
+
+   PASS  slack        42 of 42 items passed, 103 s
+   PASS  clocks       16 of 16 items passed, 165 s
+   PASS  gatesim      22 of 22 items passed, 319 s
+   PASS  ir           2 of 2 items passed, 412 s
+   PASS  lvs          10 of 10 items passed, 417 s
+   PASS  rtl          7 of 7 items passed, 472 s
+   PASS  drc          3 of 3 items passed, 1275 s
+   SIGNOFF PASS dhulera_dpd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote the same 17 figures to ``runs/signoff.csv``. The own scripts gave
+the same results: every one passes but the clock report (0.455, 0.291 and
+0.190 ns of register skew against 0.15 ns).
