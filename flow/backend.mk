@@ -15,10 +15,13 @@ EXTRACTION_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_p
 PORT_BUFFER = sg13g2_buf_4
 
 # CLOCK TREE
-CTS_CLUSTER_SIZE = 8
-CTS_MAX_SKEW     = 0.05
-MACRO_CLOCK_PINS = A_CLK B_CLK
-MACRO_CLOCK_LEAD = 0.4
+# Trunks take Metal4 and Metal5, where nine tenths of their wire went before
+# they were held there.
+CTS_CLUSTER_SIZE   = 8
+CTS_MAX_SKEW       = 0.05
+CLOCK_TRUNK_LAYERS = Metal4-Metal5
+MACRO_CLOCK_PINS   = A_CLK B_CLK
+MACRO_CLOCK_LEAD   = 0.4
 
 # CLOCK GATES
 CLOCK_GATE_CELL      = sg13g2_slgcp_1
@@ -29,6 +32,8 @@ GATE_LIFT_STEP       = 0.15
 GATE_LIFT_LEVELS     = 3
 GATE_LIFT_PASSES     = 4
 GATE_LIFT_MACRO_RISE = 0.03
+GATE_LIFT_SKEW_GROWTH = 0.03
+GATE_COMP_LIMIT      = 0.05
 
 # SHIFT BALANCE
 BALANCE_REFERENCE   = clk

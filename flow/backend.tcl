@@ -15,8 +15,14 @@ proc open_corners {stage} {
 # CONSTRAINTS
 # The router's own settings come after the wire values of the constraints,
 # which would otherwise replace them.
+# Clock trunks, the clock nets that reach no register or macro pin, are
+# held to the layers in CLOCK_TRUNK_LAYERS. They took those layers anyway,
+# and the tree builder prices a trunk by the layers it will be routed on, so
+# the tree is then balanced on the wires that routing gives it.
 proc read_stage_constraints {} {
   read_constraints
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_TRUNK_LAYERS)
   eval $::env(ROUTER_SETUP)
 }
 
@@ -130,9 +136,17 @@ proc tree_driver {net} {
 }
 
 # Each move is timed again and taken back unless the gated registers come
-# closer to the mean, the skew of their clock does not grow and no macro
-# clock pin loses more than a little of its lead, since the new load slows
-# the net it joins.
+# closer to the mean without falling early by more than the limit, the skew
+# of their clock grows by no more than
+# GATE_LIFT_SKEW_GROWTH and no macro clock pin loses more than a little of
+# its lead, since the new load slows the net it joins. Several gated groups
+# can be late at once, so a move that brings one of them in may widen the
+# skew a little while the others are still out.
+#
+# Register arrivals carry the offset of their gated branch from
+# ::sink_offsets (see gate_route_offsets).
+set ::sink_offsets {}
+
 proc clock_state {clock corner} {
   set registers {}
   set macros {}
@@ -144,7 +158,9 @@ proc clock_state {clock corner} {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(MACRO_MASTER)} {
       lappend macros [lindex $found 1]
     } else {
-      lappend registers [lindex $found 1]
+      set name [get_full_name $pin]
+      set offset [expr {[dict exists $::sink_offsets $name] ? [dict get $::sink_offsets $name] : 0.0}]
+      lappend registers [expr {[lindex $found 1] + $offset}]
     }
   }
   return [dict create mean [mean $registers] skew [expr {[tcl::mathfunc::max {*}$registers] \
@@ -175,7 +191,7 @@ proc gate_clock {gate corner} {
   return {}
 }
 
-proc lift_clock_gates {corner limit} {
+proc lift_clock_gates {corner limit {offsets {}}} {
   set lifted 0
   set states {}
   foreach gate [[ord::get_db_block] getInsts] {
@@ -190,7 +206,8 @@ proc lift_clock_gates {corner limit} {
       dict set states $clock [clock_state $clock $corner]
     }
     set before [dict get $states $clock]
-    set late [gate_lateness $gate $corner [dict get $before mean]]
+    set offset [expr {[dict exists $offsets [$gate getName]] ? [dict get $offsets [$gate getName]] : 0.0}]
+    set late [expr {[gate_lateness $gate $corner [dict get $before mean]] + $offset}]
     if {$late < $limit} {
       continue
     }
@@ -224,10 +241,10 @@ proc lift_clock_gates {corner limit} {
     $clock_input connect $target
     estimate_parasitics -placement
     set after [clock_state $clock $corner]
-    set now [gate_lateness $gate $corner [dict get $after mean]]
+    set now [expr {[gate_lateness $gate $corner [dict get $after mean]] + $offset}]
     set macro_rise [tcl::mathfunc::max 0.0 {*}[lmap old [dict get $before macros] new [dict get $after macros] \
       {expr {$new - $old}}]]
-    if {abs($now) < abs($late) && [dict get $after skew] <= [dict get $before skew] + 0.001 \
+    if {abs($now) < abs($late) && $now > -$limit && [dict get $after skew] <= [dict get $before skew] + $::env(GATE_LIFT_SKEW_GROWTH) \
         && $macro_rise <= $::env(GATE_LIFT_MACRO_RISE)} {
       dict set states $clock $after
       incr lifted
@@ -238,6 +255,77 @@ proc lift_clock_gates {corner limit} {
     }
   }
   return $lifted
+}
+
+# GATED BRANCHES
+# The tree builder leaves small gated groups late even where it was asked to
+# balance them. Their mean lateness, measured on the built tree, is set as a
+# negative latency on their registers' clock pins, and the tree is built
+# again; the builder then gives it as real skew and removes the latency.
+proc late_gated_branches {corner limit} {
+  set branches {}
+  set states {}
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+      continue
+    }
+    set clock [gate_clock $gate $corner]
+    if {$clock eq ""} {
+      continue
+    }
+    if {![dict exists $states $clock]} {
+      dict set states $clock [clock_state $clock $corner]
+    }
+    set late [gate_lateness $gate $corner [dict get [dict get $states $clock] mean]]
+    if {abs($late) > $limit} {
+      lappend branches [list [gated_sinks $gate] $late]
+      puts [format "gated branch of %s late by %.3f ns" [$gate getName] $late]
+    }
+  }
+  return $branches
+}
+
+# Routing moves gated branches against the rest by up to 0.13 ns. The
+# offset of each gate is its lateness from a first global route less that
+# from the placement estimate; the moves of lift_clock_gates are judged on
+# the placement estimate plus these offsets.
+proc gate_route_offsets {corner} {
+  set lateness {}
+  foreach mode {placement global_routing} {
+    estimate_parasitics -$mode
+    set states {}
+    foreach gate [[ord::get_db_block] getInsts] {
+      if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+        continue
+      }
+      set clock [gate_clock $gate $corner]
+      if {$clock eq ""} {
+        continue
+      }
+      if {![dict exists $states $clock]} {
+        dict set states $clock [clock_state $clock $corner]
+      }
+      dict set lateness $mode [$gate getName] \
+        [gate_lateness $gate $corner [dict get [dict get $states $clock] mean]]
+    }
+  }
+  set offsets {}
+  set ::sink_offsets {}
+  dict for {name late} [dict get $lateness placement] {
+    if {![dict exists $lateness global_routing $name]} {
+      continue
+    }
+    set offset [expr {[dict get $lateness global_routing $name] - $late}]
+    dict set offsets $name $offset
+    foreach pin [gated_sinks [[ord::get_db_block] findInst $name]] {
+      dict set ::sink_offsets [get_full_name $pin] $offset
+    }
+    if {abs($offset) > 0.03} {
+      puts [format "gate %s: %.3f ns placed, %+.3f ns routed" $name $late $offset]
+    }
+  }
+  estimate_parasitics -placement
+  return $offsets
 }
 
 # SHIFT BALANCE

@@ -45,12 +45,33 @@ set macro_pins [macro_clock_pins]
 set_clock_latency -$::env(MACRO_CLOCK_LEAD) $macro_pins
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_ARGS)
 
-# CLOCK GATES
+# GATED BRANCHES
+# The tree is built again with the lateness of each late gated branch set
+# as a lead on its registers, next to the macros' lead.
 read_built_constraints
 estimate_parasitics -placement
 set slow [lindex $::env(ROUTE_CORNERS) 0]
+set branches [late_gated_branches $slow $::env(GATE_COMP_LIMIT)]
+unset_propagated_clock [all_clocks]
+set ::clock_tree_built 0
+read_stage_constraints
+set_clock_latency -$::env(MACRO_CLOCK_LEAD) $macro_pins
+foreach branch $branches {
+  lassign $branch pins late
+  set_clock_latency [expr {-$late}] $pins
+}
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_ARGS)
+
+# CLOCK GATES
+# The gates still late after a first global route are moved up the tree.
+read_built_constraints
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
+set offsets [gate_route_offsets $slow]
 for {set pass 1} {$pass <= $::env(GATE_LIFT_PASSES)} {incr pass} {
-  set lifted [lift_clock_gates $slow $::env(GATE_LIFT_LIMIT)]
+  set lifted [lift_clock_gates $slow $::env(GATE_LIFT_LIMIT) $offsets]
   puts "clock gates lifted in pass $pass: $lifted"
   if {$lifted == 0} {
     break
