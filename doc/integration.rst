@@ -31,8 +31,8 @@ follows.
      - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``,
        ``scan_en``, and ``scan_in``, ``scan_out`` spread along the south edge
 
-The exact pin order is written by the floorplan step into the hand-off
-folder with the LEF.
+The exact pin positions are in the LEF abstract of the hand-off views
+(below).
 
 Routing and power
 -----------------
@@ -107,3 +107,40 @@ Scan
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. The pclk-domain
 flip-flops head one chain, followed by a lockup latch into the clk domain.
 The clock gates are transparent while ``scan_en`` is high.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into
+``build/handoff/`` and checks the folder as a whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``dhulera_dpd.gds``
+     - the layout, standard cells and SRAMs merged in
+   * - ``dhulera_dpd.lef``
+     - the abstract: outline 2424.00 x 1224.72 um, every signal pin, the
+       VDD and VSS straps on TopMetal1, obstructions on the layers in use
+   * - ``dhulera_dpd_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the block as one Liberty cell at each corner, each written with only
+       that corner's libraries loaded
+   * - ``dhulera_dpd.v``, ``dhulera_dpd_pg.v``
+     - the routed netlist, without and with the supply connections
+   * - ``dhulera_dpd.spef``
+     - the parasitics of the final layout, from the kit's extraction rules
+   * - ``dhulera_dpd.def``
+     - the final DEF
+   * - ``dhulera_dpd_func.sdc``, ``dhulera_dpd_shift.sdc``
+     - the constraints of both modes, with the port budgets worked out from
+       the mean clock arrival of the built tree
+
+The Liberty models are written from the functional constraints without the
+driving cell on the inputs, so that no input arc holds a driver's delay;
+the chip's own drivers take its place. The check compares the LEF's size and
+pins, the ports of every model and netlist, and the clocks of both
+constraint files with the final DEF, and fails on any view that is missing
+or empty.
+
