@@ -1,0 +1,75 @@
+# HAND-OFF VIEWS
+# From the final layout: the GDS, the LEF abstract, a Liberty model at each
+# corner, the routed netlist with and without supplies, the SPEF, the DEF
+# and the constraints of both modes with their values worked out. Each view
+# is written by flow/handoff.tcl in a session of its own; the folder is then
+# checked as a whole by scripts/check_handoff.py.
+
+# This file is read before the layout files, so it sets the names it shares
+# with them in the same way.
+FLOW_OUT  ?= $(BUILD)/flow
+SDC       ?= constraints/$(TOP)_func.sdc
+SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
+LAYPNR    ?= laypnr
+PYTHON    ?= python3
+
+HANDOFF_OUT     ?= $(BUILD)/handoff
+HANDOFF_WORK    ?= $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_FINAL   := $(FLOW_OUT)/final/$(TOP).odb $(FLOW_OUT)/final/$(TOP).spef
+HANDOFF_RUN      = FUNC_SDC=$(SDC) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) \
+                   $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
+
+HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(corner).lib) \
+                 $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_OUT)/$(TOP)_func.sdc $(HANDOFF_OUT)/$(TOP)_shift.sdc \
+                 $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef $(HANDOFF_OUT)/$(TOP).def
+
+.PHONY: handoff check-handoff check-handoff-fault
+
+handoff: $(HANDOFF_VIEWS)
+	@$(MAKE) --no-print-directory check-handoff
+
+$(HANDOFF_OUT)/$(TOP)_%.lib: flow/handoff.tcl $(SDC) $(HANDOFF_FINAL)
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_STEP=model HANDOFF_CORNER=$* $(HANDOFF_RUN) -log $(HANDOFF_WORK)/model_$*.log flow/handoff.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "handoff: $@ not written"; exit 1; }
+
+# The routed netlists come with the LEF.
+$(HANDOFF_OUT)/$(TOP).lef: flow/handoff.tcl $(HANDOFF_FINAL)
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_STEP=layout $(HANDOFF_RUN) -log $(HANDOFF_WORK)/layout.log flow/handoff.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(HANDOFF_WORK)/layout.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "handoff: $@ not written"; exit 1; }
+
+$(HANDOFF_OUT)/$(TOP)_func.sdc: flow/handoff.tcl $(SDC) $(HANDOFF_FINAL)
+$(HANDOFF_OUT)/$(TOP)_shift.sdc: flow/handoff.tcl $(SHIFT_SDC) $(HANDOFF_FINAL)
+$(HANDOFF_OUT)/$(TOP)_func.sdc $(HANDOFF_OUT)/$(TOP)_shift.sdc: $(HANDOFF_OUT)/$(TOP)_%.sdc:
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_STEP=sdc HANDOFF_MODE=$* $(HANDOFF_RUN) -log $(HANDOFF_WORK)/sdc_$*.log flow/handoff.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "handoff: $@ not written"; exit 1; }
+
+$(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef $(HANDOFF_OUT)/$(TOP).def: $(HANDOFF_OUT)/%: $(FLOW_OUT)/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --def $(FLOW_OUT)/final/$(TOP).def \
+                --corners $(HANDOFF_CORNERS) --clocks clk pclk
+
+check-handoff:
+	@$(HANDOFF_CHECK) --folder $(HANDOFF_OUT)
+
+# A copy of the folder whose LEF has lost the pin scan_en must fail.
+HANDOFF_FAULT := $(BUILD)/handoff_fault
+
+check-handoff-fault: $(HANDOFF_VIEWS)
+	@rm -rf $(HANDOFF_FAULT) && cp -r $(HANDOFF_OUT) $(HANDOFF_FAULT)
+	@awk '/^ *PIN scan_en$$/ {skip = 1} !skip {print} skip && /^ *END scan_en$$/ {skip = 0}' \
+	  $(HANDOFF_OUT)/$(TOP).lef > $(HANDOFF_FAULT)/$(TOP).lef
+	@! cmp -s $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_FAULT)/$(TOP).lef || { echo "check-handoff-fault: no fault made"; exit 1; }
+	@if $(HANDOFF_CHECK) --folder $(HANDOFF_FAULT) > $(HANDOFF_FAULT)/check.log 2>&1; then \
+	  cat $(HANDOFF_FAULT)/check.log; echo "check-handoff-fault: FAIL, the missing pin was not found"; exit 1; \
+	else \
+	  grep FAIL $(HANDOFF_FAULT)/check.log; echo "check-handoff-fault: PASS, the check failed as it must"; \
+	fi
