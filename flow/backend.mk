@@ -50,7 +50,10 @@ SETUP_UNCERTAINTY = 0.22
 HOLD_UNCERTAINTY  = 0.05
 HOLD_MARGIN       = 0.05
 MACRO_HOLD_MARGIN = 0.1
-SHIFT_HOLD_MARGIN = 0.03
+# Sign-off's fast corner read the crossing paths into the register file's
+# table write data 0.05 ns tighter in shift than the router's extraction,
+# so shift hold repair aims 0.1 ns past zero.
+SHIFT_HOLD_MARGIN = 0.1
 
 # GLOBAL ROUTE
 # Metal2 is kept light because crowding it slows the detailed route most.
