@@ -185,9 +185,9 @@ whole sign-off run recorded in ``runs/signoff.csv``.
    * - R8
      - closed: the trial synthesis is recorded in the runs, and a group of
        260 spare cells stands beside each of the four accumulators in the
-       placed and routed design; the recurrence keeps 2.72 ns after routing
+       placed and routed design; the recurrence keeps 2.82 ns after routing
    * - R9
-     - closed: 106 mW at the workload, and the ir check passes with the
+     - closed: 108.6 mW at the workload, and the ir check passes with the
        sources at the assumed TopMetal2 crossings (integration notes)
    * - R10
      - closed: the floorplan script takes the strip width from the core

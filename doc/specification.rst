@@ -406,6 +406,19 @@ at 40 ns from one tester edge, with ``scan_en`` and ``test_mode`` at 1; in
 ``func`` both are 0. ``scan_in`` and ``scan_out`` are in the RTL from the
 start, and ``scan_out`` is driven low until the chains are stitched.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock has one tree from its port, at most eight loads on a net, with
+the macro clock pins about 0.4 ns ahead of the register leaves. Trunks, the
+tree nets that reach no register or macro pin, run on Metal4 and Metal5.
+Gated branches are balanced against the free ones: those that come out
+late are built again with their lateness as lead, and a gate still late
+after a first global route is moved up the tree. In ``shift`` the pclk tree
+is delayed at its root to the mean arrival of the clk tree. The skew
+budget among the registers of one clock is 0.15 ns at every corner,
+measured by the project's clock report on the extracted layout.
+
 Floorplan
 ---------
 

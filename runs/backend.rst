@@ -9,6 +9,10 @@ before it (``437e180d3f7c``) a second run gave the same DEF, byte for byte.
 Final run
 ---------
 
+The final run starts from the same placement (``4a69117390b2``) with the
+clock tree of the section "Clock tree balance" below and shift hold repair
+to 0.1 ns.
+
 .. list-table::
    :header-rows: 1
 
@@ -19,60 +23,61 @@ Final run
      - fast setup WNS (ns)
      - fast hold WNS (ns)
    * - port buffers, clock tree and repair
-     - 61
-     - 0.628
-     - 0.220
-     - 2.674
-     - 0.050
+     - 41
+     - 0.378
+     - 0.245
+     - 2.654
+     - 0.054
    * - shift hold repair (shift mode)
-     - 3
-     - 18.103
-     - 0.220
-     - 19.082
-     - 0.038
+     - 2
+     - 17.959
+     - 0.256
+     - 19.061
+     - 0.100
    * - first global route
-     - 19
-     - 0.562
-     - 0.046
-     - 2.855
-     - -0.070
+     - 8
+     - 0.385
+     - 0.152
+     - 2.934
+     - -0.035
    * - global route after repair
      - (same stage)
-     - 0.492
-     - 0.250
-     - 2.801
-     - 0.069
+     - 0.623
+     - 0.301
+     - 2.795
+     - 0.090
    * - detailed route (extracted)
-     - 23
-     - 0.460
-     - 0.136
-     - 2.779
-     - 0.042
+     - 6
+     - 0.445
+     - 0.256
+     - 2.758
+     - 0.060
    * - final, functional (extracted)
-     - 7
-     - 0.460
-     - 0.158
-     - 2.779
-     - 0.047
+     - 3
+     - 0.445
+     - 0.316
+     - 2.759
+     - 0.101
    * - final, shift (extracted)
      - (same stage)
-     - 18.294
-     - 0.158
-     - 19.178
-     - 0.043
+     - 18.245
+     - 0.262
+     - 19.194
+     - 0.102
 
 TNS is zero at every stage except the first global route, where fast hold
-has -0.41 ns before its repair. The shift hold ECO (9 s) found 0.021 ns of
-hold in shift on extracted wires, under its margin of 0.03 ns, and added 45
-hold cells. The GDS takes about 12 s more. The recurrence keeps at least
-2.72 ns of slack at the slow corner after routing.
+misses by up to 0.035 ns before its repair. Shift hold repair added 226
+hold cells before routing, and the ECO on extracted wires, which found 39
+endpoints under 0.1 ns, added 1,066 more. The recurrence keeps 2.816 ns of
+slack at the slow corner after routing.
 
 - Global route: no overflow. Thirteen gcell edges exceed the adjusted
-  capacity by 14 tracks in all, each with free tracks left. OpenROAD's own
-  route of the same placement, drawn in the congestion picture, has no
-  overflow either (27.5% of the adjusted capacity used).
-- Detailed route: 0 DRC markers, 0 antenna violations, 2.93 m of wire and
-  347,964 vias. The ECO routes its hold cells with 0 markers.
+  capacity by 15 tracks in all, each with free tracks left, all at the
+  west strip's edge beside the register file. OpenROAD's own route of the
+  clock tree stage's layout, drawn in the congestion picture, has no
+  overflow either (27.6% of the adjusted capacity used).
+- Detailed route: 0 DRC markers and 0 antenna violations; sign-off counts
+  2.95 m of wire. The ECO routes its hold cells with 0 markers.
 - Slew, capacitance and fanout limits: no violation at any stage.
 
 Clocks after routing, from the clock report:
@@ -87,34 +92,36 @@ Clocks after routing, from the clock report:
      - pclk skew (ns)
      - macro lead (ns)
    * - slow
-     - 1.868 / 1.967 / 2.323
-     - 0.455
-     - 2.083
-     - 0.108
-     - 0.308 to 0.445
+     - 1.995 / 2.129 / 2.245
+     - 0.250
+     - 2.154
+     - 0.111
+     - 0.379 to 0.466
    * - typical
-     - 1.201 / 1.265 / 1.491
-     - 0.291
-     - 1.322
-     - 0.073
-     - 0.207 to 0.287
+     - 1.296 / 1.383 / 1.457
+     - 0.160
+     - 1.362
+     - 0.069
+     - 0.236 to 0.304
    * - fast
-     - 0.810 / 0.857 / 1.000
-     - 0.190
-     - 0.889
-     - 0.051
-     - 0.139 to 0.190
+     - 0.882 / 0.949 / 1.000
+     - 0.119
+     - 0.914
+     - 0.046
+     - 0.150 to 0.210
 
-At the slow corner 99% of the registers lie within -0.075 and +0.251 ns of
-the mean. The tail is the 16 registers behind
-``u_regs.g_band[0].g_counter[1].u_count_gate`` (+0.36 ns) and about 200
-registers of ``u_band1.u_tap0.u_acc`` and their neighbours.
+With the first clock tree the same table read 0.455, 0.291 and 0.190 ns of
+clk skew.
 
-Sign-off (``--only slack,electrical``) passes both groups. Setup slack is
-0.657 ns (functional, slow) and hold slack 0.092 ns (fast, both modes).
-A separate ``--only clocks`` run passes too, with a port skew of 0.399 ns
-against its bar of 0.5 ns, a clock skew figure of 0.493 ns and a clock slew
-of 70 ps.
+Sign-off passes this layout (``runs/signoff.rst``): setup 0.539 ns, hold
+0.064 ns (shift, fast), and in its clocks check a port skew of 0.149 ns
+against its bar of 0.5 ns (0.399 ns with the first tree), a clock skew
+figure of 0.268 ns (0.493 ns) and a clock slew of 56 ps.
+
+An antenna probe outside sign-off, the kit's antenna deck changed so that a
+net counts as protected only where its own diode area exceeds the deck's
+threshold, found no violation on the GDS of the first tree or on this one.
+The probe is not part of the flow.
 
 Macro lead
 ----------
@@ -169,10 +176,9 @@ every gate at the leaf level and builds a subtree below it. We tried:
      - 0.45
      - kept
 
-The slow-corner skew of 0.455 ns stays over the 0.15 ns of the stage
-budget, and so do the typical (0.291 ns) and fast (0.190 ns) corners.
-Setup and hold meet at every corner with it, and sign-off holds the port
-registers to their window, so we leave it open.
+With that tree the slow-corner skew was 0.455 ns, over the 0.15 ns of the
+stage budget, and so were the typical (0.291 ns) and fast (0.190 ns)
+corners. The section "Clock tree balance" takes it further.
 
 Shift mode
 ----------
@@ -210,37 +216,116 @@ wires), and sign-off 0.166 ns. Repair now aims 0.2 ns past zero setup.
 Open
 ----
 
-- Register skew is over the 0.15 ns budget at all three corners (0.455,
-  0.291 and 0.190 ns). A gated branch of the register file and the east end
-  of band 1's tap 0 accumulator set it.
+- Register skew of clk is over the 0.15 ns budget at the slow corner
+  (0.250 ns) and the typical corner (0.160 ns); the fast corner meets it
+  (0.119 ns). The ends are the register file's event counters, delay and
+  control registers (early) and a few single registers, among them the clk
+  reset synchronizer (late).
+- The SRAMs are black boxes in DRC and LVS, and DRC did not check density.
+- The congestion picture shows OpenROAD's global route, since OpenROAD
+  cannot load the router's routes.
 
 Skew by branch
 --------------
 
-The slow-corner arrivals of the clock report on the final layout
-(placement database 4a69117390b2, rebuilt from a clean build folder with the
-same figures) were read against each register's chain of tree cells up to
-the clock port:
+The slow-corner arrivals of the clock report on the layout with the first
+clock tree were read against each register's chain of tree cells up to the
+clock port:
 
-- 95% of the 4,522 clk registers lie within -0.077 and +0.132 ns of the
+- 95% of the 4,522 clk registers lay within -0.077 and +0.132 ns of the
   mean, 99% within +0.251 ns. The ungated registers alone spread over
-  0.228 ns (-0.099 to +0.129 ns), the west column of the core about
-  0.1 ns later than the east.
-- The 234 registers later than +0.13 ns all sit behind clock gates. Most
-  belong to small gated groups of the register file, the envelope's port
+  0.228 ns (-0.099 to +0.129 ns), the west column of the core about 0.1 ns
+  later than the east.
+- The 234 registers later than +0.13 ns all sat behind clock gates, most of
+  them in small gated groups of the register file, the envelope's port
   registers and the bridge's held transfer (8 to 41 registers each). Their
-  gate hangs at a leaf buffer and drives a subtree of two or three more
-  levels, so they come 0.2 to 0.36 ns late; the latest are the 16
-  registers of the second event counter of band 0.
-- The gated groups of the accumulators, at the full depth of the tree,
-  lie within -0.067 and +0.040 ns, except the 40 registers behind one
-  stage gate of band 1's tap 0 accumulator.
+  gate hung at a leaf buffer and drove a subtree of two or three more
+  levels, so they came 0.2 to 0.36 ns late.
+- The arrival at each tree buffer after extraction was 0.07 ns (west end)
+  to 0.18 ns (east end) earlier than the placement estimate that the tree
+  was balanced on. Nine tenths of the trunk wire lay on Metal4 and Metal5,
+  and the estimate priced the long trunks to the east as slower wires, so
+  the tree delayed the short western branches to match them.
 
-Moving the small groups' gates higher would leave the spread of the
-ungated registers, which is itself over the budget, so a tree balanced
-after routing is needed to meet it; the one trial of that (above) cost
-setup slack and insertion delay. The item stays open.
-- DRC and LVS of the GDS, antenna checks on the GDS and power were not run
-  here.
-- The congestion picture shows OpenROAD's global route, since OpenROAD
-  cannot load the router's routes.
+Clock tree balance
+------------------
+
+Each idea was judged on the slow-corner register skew at global route
+(estimated from the global routes) and the better ones after routing and
+extraction. Skews are in ns; setup and hold are the flow's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - at global route
+     - after routing (slow / typ / fast)
+     - outcome
+   * - first tree (final layout of the RTL freeze)
+     - 0.522
+     - 0.455 / 0.291 / 0.190; setup 0.460, fast hold 0.047
+     - replaced
+   * - tree builder's skew bound 0.01 in place of 0.05
+     - same tree
+     -
+     - no effect: the builder counts the macros' lead and the gates in its
+       own skew figure
+   * - clock wire values set to the routed leaf layers
+     - 0.522
+     -
+     - no effect: the estimate prices clock nets by their layers
+   * - trunks held to Metal4 and Metal5 (placement redone with it)
+     - 0.352
+     -
+     - kept, in the back end only
+   * - and the late gated branches built in as lead
+     - 0.309
+     - 0.295 / 0.183 / 0.122; setup 0.395
+     - kept
+   * - the same lead without the trunk layers
+     - 0.381
+     -
+     - dropped
+   * - every register's lateness at a trial global route as lead, tree
+       built again
+     - 0.665
+     -
+     - dropped: the new tree is another tree, and the lateness of the old
+       one does not carry over
+   * - each gated branch's lateness at a trial global route as lead, tree
+       built again
+     - 0.407
+     -
+     - dropped, for the same reason
+   * - the router's tree repair on the routed layout
+     -
+     - 0.232 (slow); insertion +0.33 ns
+     - dropped: it delays the whole tree and unbalances the shift clocks
+   * - gate lifts judged with offsets from a trial global route, skew growth
+       0.015 / 0.03 ns
+     - 0.249 / 0.244
+     - 0.310 / - and 0.259 / 0.145 / 0.104
+     - 0.03 kept
+   * - lifts judged by the registers outside a 0.06 ns window
+     - 0.322
+     -
+     - dropped: the late groups stayed
+   * - the kept changes on the committed placement, trunk layers in the
+       back end only
+     -
+     - 0.282 / 0.178 / 0.125; setup 0.340
+     - kept
+   * - and no lift that leaves its branch early by more than the limit
+     -
+     - 0.242 / 0.152 / 0.110; setup 0.544, fast hold 0.068
+     - final
+
+The final tree keeps 99.5% of the registers within -0.084 and +0.084 ns of
+the mean at the slow corner. The early end is 46 registers of the register
+file's event counters and delay and control registers (down to -0.136 ns),
+whose gates were moved up the tree on global-route estimates and came out
+earlier after detailed routing; the late end is 21 single registers (up to
++0.106 ns), among them the two stages of the clk reset synchronizer. Skew
+stays over the 0.15 ns budget at the slow corner (0.242 ns) and, by 2 ps,
+at the typical corner (0.152 ns); the fast corner meets it (0.110 ns).
+

@@ -1,9 +1,9 @@
 Short checks
 ============
 
-Sign-off does not look at the reset structure, the scan chains in shift or
-the margin that the functional ECO needs in the recurrence, so we keep five
-short checks of our own. Each runs in under 20 s and fails on a missing
+Sign-off does not look at the reset structure, the scan chains in shift,
+the margin that the functional ECO needs in the recurrence or the hand-off
+views, so we keep short checks of our own. Each runs in under 20 s and fails on a missing
 input, an unparsed line, a crash or a time-out as well as on a real fault.
 
 .. list-table::
@@ -37,6 +37,11 @@ input, an unparsed line, a crash or a time-out as well as on a real fault.
      - netlist written from the placed DEF
      - every chain returns the pattern at ``scan_out`` after exactly its
        length
+   * - ``make check-handoff``
+     - hand-off folder against the final DEF
+     - every view is there and not empty, the LEF has the die's size and the
+       DEF's pins, every Liberty model and netlist has the DEF's ports, and
+       both constraint files create ``clk`` and ``pclk``
 
 ``make checks`` runs the first five, ``make checks-placed`` the last two and
 ``make checks-faults`` every demonstration of a failure below. The structure
@@ -232,6 +237,9 @@ check fails for the expected reason.
    * - scan shift (``make scan-shift-fault``)
      - scan input of chain 3, position 100 tied low
      - ``chain 3: 113 of 257 bits wrong, first after 582 shifts``
+   * - hand-off (``make check-handoff-fault``)
+     - the LEF without the pin ``scan_en``
+     - ``FAIL dhulera_dpd.lef pins against the DEF: missing 1: scan_en``
 
 Not checked
 -----------

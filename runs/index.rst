@@ -100,3 +100,22 @@ reasoning.
      - 0
      - 687,268
      - signoff
+   * - rebalanced clock tree, shift hold to 0.03 ns
+     - sign-off
+     - 0.716 (sign-off)
+     - 0
+     - 0.006 (sign-off, shift fast)
+     - 0
+     - 0
+     - 689,826
+     - backend, signoff
+   * - rebalanced clock tree, shift hold to 0.1 ns, SIGNOFF PASS recorded
+     - sign-off
+     - 0.539 (sign-off)
+     - 0
+     - 0.064 (sign-off, shift fast)
+     - 0
+     - 0
+     - 696,418
+     - backend, signoff
+

@@ -94,3 +94,72 @@ sign-off in 28 minutes, 1,275 s of them in DRC:
 It wrote the same 17 figures to ``runs/signoff.csv``. The own scripts gave
 the same results: every one passes but the clock report (0.455, 0.291 and
 0.190 ns of register skew against 0.15 ns).
+
+Runs on the rebalanced clock tree
+---------------------------------
+
+The clock tree of ``runs/backend.rst`` ("Clock tree balance") changed the
+layout after routing; the placement (``4a69117390b2``) and the netlist did
+not change.
+
+The first whole run on it, with shift hold repaired to 0.03 ns as before,
+ended **SIGNOFF PASS** (29 passed), but with 0.006 ns of hold in ``shift``
+at the fast corner:
+
+::
+
+   Startpoint: u_bridge.hold_wdata[21]$_DFF_P_ (clocked by pclk)
+   Endpoint: u_regs.tbl_wdata[21]$_DFF_P_ (clocked by clk)
+     ... u_regs.u_table_gate.u_cell/GCLK (sg13g2_slgcp_1) ...
+                                        0.0065   slack (MET)
+
+The router's extraction had read 0.059 ns on the same layout. Shift hold
+repair now aims 0.1 ns past zero. ``--only slack,electrical`` then read
+0.064 ns, and the whole run with ``--record`` on that layout took 24
+minutes, 1,319 s of them in DRC:
+
+::
+
+   PASS  slack        42 of 42 items passed, 82 s
+   PASS  clocks       16 of 16 items passed, 152 s
+   PASS  gatesim      22 of 22 items passed, 329 s
+   PASS  lvs          10 of 10 items passed, 347 s
+   PASS  rtl          7 of 7 items passed, 402 s
+   PASS  ir           2 of 2 items passed, 440 s
+   PASS  drc          3 of 3 items passed, 1319 s
+   SIGNOFF PASS dhulera_dpd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first clock tree
+     - rebalanced tree
+   * - setup slack (every mode and corner)
+     - 0.657 ns
+     - 0.539 ns
+   * - hold slack (every mode and corner)
+     - 0.092 ns
+     - 0.064 ns (shift, fast)
+   * - port skew (sign-off's clocks check, bar 0.5 ns)
+     - 0.399 ns
+     - 0.149 ns
+   * - clock skew figure of the clocks check
+     - 0.493 ns
+     - 0.268 ns
+   * - power at the workload
+     - 106.05 mW
+     - 108.64 mW (clock 10.86 mW, macros 69.68 mW)
+   * - standard-cell area
+     - 687,268 um2
+     - 696,418 um2
+   * - wire length
+     - 2.93 m
+     - 2.95 m
+
+Die, core and the synthesized netlist (37,407 cells) are unchanged. Setup
+slack was 0.716 ns on the rebalanced tree with the old shift hold margin,
+and 0.539 ns once the 1,066 hold cells of the 0.1 ns repair were routed in. The own scripts pass but the clock report, which
+reads 0.250 ns (slow), 0.160 ns (typical) and 0.119 ns (fast) of register
+skew against the 0.15 ns budget.
+
