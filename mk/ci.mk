@@ -4,7 +4,10 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function check-supplies
 
-CI_STEPS := ci-function unit flow-place check-floorplan check-supplies equivalence early checks checks-placed
+# The hand-off steps build the layout to GDS first and then write and check
+# the hand-off views, once on the real folder and once on a broken copy.
+CI_STEPS := ci-function unit flow-place check-floorplan check-supplies equivalence early checks checks-placed \
+            handoff check-handoff-fault
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
