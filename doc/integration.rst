@@ -108,6 +108,52 @@ Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. The pclk-domain
 flip-flops head one chain, followed by a lockup latch into the clk domain.
 The clock gates are transparent while ``scan_en`` is high.
 
+Fill and density
+----------------
+
+The block is handed off without metal or active fill; only filler cells
+stand in its rows. The kit's density rules, run on the block's GDS alone
+(final layout of the recorded sign-off run), give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - kit's range
+   * - Activ
+     - 33.35%
+     - 35% to 55%
+   * - GatPoly
+     - 22.12%
+     - at least 15%
+   * - Metal1
+     - 26.45%
+     - 35% to 60%
+   * - Metal2
+     - 16.89%
+     - 35% to 60%
+   * - Metal3
+     - 21.22%
+     - 35% to 60%
+   * - Metal4
+     - 18.57%
+     - 35% to 60%
+   * - Metal5
+     - 11.92%
+     - 35% to 60%
+   * - TopMetal1
+     - 6.44%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 25% to 70%
+
+Every layer but GatPoly is under its minimum, so the chip's fill must cover
+the block's area, Activ and Metal1 to TopMetal2 included, keeping the kit's
+spacing to the block's shapes. The block's timing views and SPEF hold no
+fill; the chip's fill adds coupling that its own extraction must include.
+
 Hand-off views
 --------------
 

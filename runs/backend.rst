@@ -123,6 +123,12 @@ net counts as protected only where its own diode area exceeds the deck's
 threshold, found no violation on the GDS of the first tree or on this one.
 The probe is not part of the flow.
 
+The kit's density rules alone (its DRC runner with only the density table,
+6 minutes) fail on the final GDS, which carries no fill: Activ 33.35%
+against a minimum of 35%, Metal1 to Metal5 11.92% to 26.45% against 35%,
+TopMetal1 6.44% against 25%, and no TopMetal2. The integration notes give
+the figures and leave fill to the chip.
+
 Macro lead
 ----------
 
