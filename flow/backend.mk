@@ -35,6 +35,12 @@ GATE_LIFT_MACRO_RISE = 0.03
 GATE_LIFT_SKEW_GROWTH = 0.03
 GATE_COMP_LIMIT      = 0.05
 
+# CLOCK ECO
+# After detailed routing, a gated branch early by more than this gets one
+# buffer in front of its gate.
+CLOCK_ECO_EARLY = 0.07
+CLOCK_ECO_CELL  = sg13g2_buf_1
+
 # SHIFT BALANCE
 BALANCE_REFERENCE   = clk
 BALANCE_CLOCKS      = pclk

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-open_corners route/detail
+open_corners route/clock
 # The functional constraints bring the wire values and routing layers, and
 # the shift constraints then replace their timing.
 read_stage_constraints

@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+# CLOCK ECO
+# The gates that the clock tree stage moved up the tree were judged on
+# global-route estimates; after detailed routing some of their branches come
+# out early. On extracted wires, each gated branch that is early by more
+# than CLOCK_ECO_EARLY gets one buffer of CLOCK_ECO_CELL in front of its
+# gate's clock input. Only the new buffers and the nets they split are
+# routed again.
+
+open_corners route/detail
+read_built_constraints
+set_dont_use $::env(DONT_USE)
+set_opt_config -keep_tie_cells 1
+set reports [file join $::env(FLOW_OUT) route clock]
+file mkdir $reports
+set drc_report [file join $reports drc.rpt]
+
+read_extracted [file join $reports $design.detail.spef]
+set slow [lindex $::env(ROUTE_CORNERS) 0]
+set states {}
+set delayed {}
+foreach gate [[ord::get_db_block] getInsts] {
+  if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+    continue
+  }
+  set clock [gate_clock $gate $slow]
+  if {$clock eq ""} {
+    continue
+  }
+  if {![dict exists $states $clock]} {
+    dict set states $clock [clock_state $clock $slow]
+  }
+  set late [gate_lateness $gate $slow [dict get [dict get $states $clock] mean]]
+  if {$late >= -$::env(CLOCK_ECO_EARLY)} {
+    continue
+  }
+  set name [$gate getName]
+  set pin [get_pins "[string map {[ \\[ ] \\]} $name]/$::env(CLOCK_GATE_INPUT)"]
+  set tag [string map {. _ [ _ ] _ \\ {}} $name]
+  insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_ECO_CELL) \
+    -buffer_name ${tag}_delay -net_name ${tag}_delay
+  lappend delayed $name
+  puts [format "gated branch of %s early by %.3f ns: one %s in front of its gate" \
+    $name [expr {-$late}] $::env(CLOCK_ECO_CELL)]
+}
+
+set markers 0
+set antennas 0
+if {[llength $delayed] > 0} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}[route_options $drc_report]
+  set antennas [check_antennas -report_file [file join $reports antenna.rpt]]
+  if {$antennas > 0} {
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    check_placement -verbose
+    detailed_route {*}[route_options $drc_report]
+    set antennas [check_antennas -report_file [file join $reports antenna.rpt]]
+  }
+  set markers [drc_markers $drc_report]
+}
+
+set summary [open [file join $reports route.rpt] w]
+puts $summary "clock all delayed_gates [llength $delayed]"
+puts $summary "clock all drc_markers $markers"
+puts $summary "clock all antenna_nets $antennas"
+close $summary
+if {$markers > 0 || $antennas > 0} {
+  write_db [file join $reports $design.unfinished.odb]
+  error "clock ECO left $markers markers and $antennas antenna nets"
+}
+save_stage route/clock
+
+# TIMING
+read_extracted [file join $reports $design.spef]
+report_corners $reports clock
