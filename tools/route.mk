@@ -23,7 +23,7 @@ export TECH_LEF CELL_LEF MACRO_LEF WIRE_RC MIN_ROUTING_LAYER MAX_ROUTING_LAYER D
 export PORT_BUFFER MACRO_MASTER MACRO_CLOCK_PINS MACRO_CLOCK_LEAD CTS_CLUSTER_SIZE CLOCK_TRUNK_LAYERS
 export CLOCK_GATE_CELL CLOCK_GATE_INPUT CLOCK_GATE_OUTPUT
 export GATE_LIFT_LIMIT GATE_LIFT_STEP GATE_LIFT_LEVELS GATE_LIFT_PASSES GATE_LIFT_MACRO_RISE
-export GATE_LIFT_SKEW_GROWTH GATE_COMP_LIMIT
+export GATE_LIFT_SKEW_GROWTH GATE_COMP_LIMIT CLOCK_ECO_EARLY CLOCK_ECO_CELL
 export BALANCE_REFERENCE BALANCE_CLOCKS BALANCE_BUFFER BALANCE_TOLERANCE BALANCE_MAX_BUFFERS
 export SETUP_MARGIN SETUP_UNCERTAINTY RECURRENCE_SLACK_MIN RECURRENCE_ENDPOINTS
 export HOLD_UNCERTAINTY HOLD_MARGIN MACRO_HOLD_MARGIN SHIFT_HOLD_MARGIN
@@ -62,8 +62,14 @@ droute_FROM  := route/global
 droute_FILES := flow/detail_route.tcl $(SDC) $(WIRE_RC)
 droute_VARS  := DRT_END_ITER DRT_SEED DRT_TOOL_ARGS ANTENNA_CELL ANTENNA_MARGIN
 
+ceco_DIR   := route/clock
+ceco_FROM  := route/detail
+ceco_FILES := flow/clock_eco.tcl $(SDC) $(WIRE_RC) $(EXTRACTION_RULES)
+ceco_VARS  := DONT_USE CLOCK_ECO_EARLY CLOCK_ECO_CELL CLOCK_GATE_CELL CLOCK_GATE_INPUT \
+              DRT_END_ITER DRT_SEED DRT_TOOL_ARGS ANTENNA_CELL ANTENNA_MARGIN
+
 eco_DIR   := route/shift
-eco_FROM  := route/detail
+eco_FROM  := route/clock
 eco_FILES := flow/shift_eco.tcl $(SHIFT_SDC) $(WIRE_RC) $(EXTRACTION_RULES)
 eco_VARS  := DONT_USE SHIFT_HOLD_MARGIN DRT_END_ITER DRT_SEED DRT_TOOL_ARGS
 
@@ -72,7 +78,7 @@ finish_FROM  := route/shift
 finish_FILES := flow/finish.tcl $(SDC) $(WIRE_RC) $(EXTRACTION_RULES)
 finish_VARS  := FILL_CELLS
 
-ROUTE_STAGES := cts shift groute droute eco finish
+ROUTE_STAGES := cts shift groute droute ceco eco finish
 
 define route_stage
 $(FLOW_OUT)/$($(1)_DIR)/inputs.sha256: $(FLOW_OUT)/$($(1)_FROM)/$(TOP).odb route-inputs
@@ -94,13 +100,14 @@ $(FLOW_OUT)/$($(1)_DIR)/$(TOP).odb: $(FLOW_OUT)/$($(1)_DIR)/inputs.sha256
 endef
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(stage))))
 
-.PHONY: route-inputs cts shift groute droute eco finish gds flow-final clock-report route-pictures
+.PHONY: route-inputs cts shift groute droute ceco eco finish gds flow-final clock-report route-pictures
 route-inputs:
 
 cts: $(FLOW_OUT)/cts/$(TOP).odb
 shift: $(FLOW_OUT)/cts/shift/$(TOP).odb
 groute: $(FLOW_OUT)/route/global/$(TOP).odb
 droute: $(FLOW_OUT)/route/detail/$(TOP).odb
+ceco: $(FLOW_OUT)/route/clock/$(TOP).odb
 eco: $(FLOW_OUT)/route/shift/$(TOP).odb
 finish: $(FLOW_OUT)/final/$(TOP).odb
 gds: $(FLOW_OUT)/final/$(TOP).gds
