@@ -187,7 +187,7 @@ whole sign-off run recorded in ``runs/signoff.csv``.
        260 spare cells stands beside each of the four accumulators in the
        placed and routed design; the recurrence keeps 2.82 ns after routing
    * - R9
-     - closed: 108.6 mW at the workload, and the ir check passes with the
+     - closed: 108.7 mW at the workload, and the ir check passes with the
        sources at the assumed TopMetal2 crossings (integration notes)
    * - R10
      - closed: the floorplan script takes the strip width from the core

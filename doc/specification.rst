@@ -414,7 +414,9 @@ the macro clock pins about 0.4 ns ahead of the register leaves. Trunks, the
 tree nets that reach no register or macro pin, run on Metal4 and Metal5.
 Gated branches are balanced against the free ones: those that come out
 late are built again with their lateness as lead, and a gate still late
-after a first global route is moved up the tree. In ``shift`` the pclk tree
+after a first global route is moved up the tree. After detailed routing, a
+gated branch that came out early by more than 0.07 ns gets one buffer in
+front of its gate. In ``shift`` the pclk tree
 is delayed at its root to the mean arrival of the clk tree. The skew
 budget among the registers of one clock is 0.15 ns at every corner,
 measured by the project's clock report on the extracted layout.

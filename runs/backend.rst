@@ -10,8 +10,8 @@ Final run
 ---------
 
 The final run starts from the same placement (``4a69117390b2``) with the
-clock tree of the section "Clock tree balance" below and shift hold repair
-to 0.1 ns.
+clock tree of the section "Clock tree balance" below, the clock ECO after
+detailed routing and shift hold repair to 0.1 ns.
 
 .. list-table::
    :header-rows: 1
@@ -52,23 +52,30 @@ to 0.1 ns.
      - 0.256
      - 2.758
      - 0.060
+   * - clock ECO (extracted)
+     - 7
+     - 0.445
+     - 0.256
+     - 2.758
+     - 0.060
    * - final, functional (extracted)
      - 3
      - 0.445
-     - 0.316
+     - 0.314
      - 2.759
      - 0.101
    * - final, shift (extracted)
      - (same stage)
-     - 18.245
-     - 0.262
-     - 19.194
-     - 0.102
+     - 18.242
+     - 0.259
+     - 19.193
+     - 0.101
 
 TNS is zero at every stage except the first global route, where fast hold
 misses by up to 0.035 ns before its repair. Shift hold repair added 226
-hold cells before routing, and the ECO on extracted wires, which found 39
-endpoints under 0.1 ns, added 1,066 more. The recurrence keeps 2.816 ns of
+hold cells before routing, and the ECO on extracted wires, which found 38
+endpoints under 0.1 ns, added 1,078 more. The clock ECO put one buffer in
+front of four clock gates (section "Clock tree balance"). The recurrence keeps 2.816 ns of
 slack at the slow corner after routing.
 
 - Global route: no overflow. Thirteen gcell edges exceed the adjusted
@@ -92,31 +99,31 @@ Clocks after routing, from the clock report:
      - pclk skew (ns)
      - macro lead (ns)
    * - slow
-     - 1.995 / 2.129 / 2.245
-     - 0.250
+     - 2.050 / 2.130 / 2.238
+     - 0.187
      - 2.154
-     - 0.111
-     - 0.379 to 0.466
+     - 0.110
+     - 0.380 to 0.467
    * - typical
-     - 1.296 / 1.383 / 1.457
-     - 0.160
+     - 1.332 / 1.384 / 1.452
+     - 0.120
      - 1.362
      - 0.069
-     - 0.236 to 0.304
+     - 0.237 to 0.305
    * - fast
-     - 0.882 / 0.949 / 1.000
-     - 0.119
-     - 0.914
+     - 0.905 / 0.949 / 0.998
+     - 0.093
+     - 0.915
      - 0.046
-     - 0.150 to 0.210
+     - 0.151 to 0.210
 
 With the first clock tree the same table read 0.455, 0.291 and 0.190 ns of
 clk skew.
 
 Sign-off passes this layout (``runs/signoff.rst``): setup 0.539 ns, hold
-0.064 ns (shift, fast), and in its clocks check a port skew of 0.149 ns
+0.063 ns (shift, fast), and in its clocks check a port skew of 0.145 ns
 against its bar of 0.5 ns (0.399 ns with the first tree), a clock skew
-figure of 0.268 ns (0.493 ns) and a clock slew of 56 ps.
+figure of 0.218 ns (0.493 ns) and a clock slew of 56 ps.
 
 An antenna probe outside sign-off, the kit's antenna deck changed so that a
 net counts as protected only where its own diode area exceeds the deck's
@@ -223,10 +230,9 @@ Open
 ----
 
 - Register skew of clk is over the 0.15 ns budget at the slow corner
-  (0.250 ns) and the typical corner (0.160 ns); the fast corner meets it
-  (0.119 ns). The ends are the register file's event counters, delay and
-  control registers (early) and a few single registers, among them the clk
-  reset synchronizer (late).
+  (0.187 ns); the typical (0.120 ns) and fast (0.093 ns) corners meet it.
+  The ends are ungated leaves in the north-east (early) and the south-west
+  branch with the clk reset synchronizer (late).
 - The SRAMs are black boxes in DRC and LVS, and DRC did not check density.
 - The congestion picture shows OpenROAD's global route, since OpenROAD
   cannot load the router's routes.
@@ -324,14 +330,32 @@ extraction. Skews are in ns; setup and hold are the flow's own extraction.
    * - and no lift that leaves its branch early by more than the limit
      -
      - 0.242 / 0.152 / 0.110; setup 0.544, fast hold 0.068
-     - final
+     - kept
+   * - lifts only where the branch stays within 0.03 ns of the mean on the
+       early side
+     -
+     - 0.257 (slow); setup 0.299
+     - dropped
+   * - after detailed routing, one buffer in front of each gate whose
+       branch is early by more than 0.07 ns (four gates)
+     -
+     - 0.187 / 0.120 / 0.093
+     - kept, as the clock ECO
+   * - and the tree buffers above the late leaves made stronger
+     -
+     - 0.219 (slow)
+     - dropped: the stronger cells load their parents' nets and delay the
+       neighbours
 
-The final tree keeps 99.5% of the registers within -0.084 and +0.084 ns of
-the mean at the slow corner. The early end is 46 registers of the register
-file's event counters and delay and control registers (down to -0.136 ns),
-whose gates were moved up the tree on global-route estimates and came out
-earlier after detailed routing; the late end is 21 single registers (up to
-+0.106 ns), among them the two stages of the clk reset synchronizer. Skew
-stays over the 0.15 ns budget at the slow corner (0.242 ns) and, by 2 ps,
-at the typical corner (0.152 ns); the fast corner meets it (0.110 ns).
+Before the clock ECO the tree kept 99.5% of the registers within -0.084
+and +0.084 ns of the mean at the slow corner; the early end was the
+register file's gated groups that had been moved up the tree, and the
+clock ECO delays them. On the final layout the early end is ungated leaves
+of the north-east (-0.080 ns) and the late end is the branch of the south
+west that holds the clk reset synchronizer (+0.108 ns): its buffer stands
+500 um north of its leaves, a place that the tree builder chose and that a
+stronger cell does not cure. Skew stays over the 0.15 ns budget at the slow
+corner (0.187 ns) and meets it at the typical (0.120 ns) and fast
+(0.093 ns) corners. The shift hold repair to 0.1 ns, which came after the
+tree, moved these figures by less than 0.01 ns.
 

@@ -118,4 +118,13 @@ reasoning.
      - 0
      - 696,418
      - backend, signoff
+   * - clock ECO after detailed routing, SIGNOFF PASS recorded
+     - sign-off
+     - 0.539 (sign-off)
+     - 0
+     - 0.063 (sign-off, shift fast)
+     - 0
+     - 0
+     - 696,534
+     - backend, signoff
 

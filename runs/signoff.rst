@@ -163,3 +163,29 @@ and 0.539 ns once the 1,066 hold cells of the 0.1 ns repair were routed in. The 
 reads 0.250 ns (slow), 0.160 ns (typical) and 0.119 ns (fast) of register
 skew against the 0.15 ns budget.
 
+Run with the clock ECO
+----------------------
+
+The clock ECO after detailed routing (``runs/backend.rst``) delays four
+gated branches by one buffer each. The whole run with ``--record`` on the
+layout of commit f393cc4 took 23 minutes, 1,278 s of them in DRC:
+
+::
+
+   PASS  slack        42 of 42 items passed, 76 s
+   PASS  clocks       16 of 16 items passed, 126 s
+   PASS  gatesim      22 of 22 items passed, 352 s
+   PASS  lvs          10 of 10 items passed, 358 s
+   PASS  ir           2 of 2 items passed, 412 s
+   PASS  rtl          7 of 7 items passed, 420 s
+   PASS  drc          3 of 3 items passed, 1278 s
+   SIGNOFF PASS dhulera_dpd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup slack 0.539 ns, hold slack 0.063 ns (shift, fast; 0.106 ns in
+``func``), port skew 0.145 ns, clock skew figure 0.218 ns, clock slew
+56 ps, 108.66 mW (clock 10.87 mW, macros 69.68 mW), 696,534 um2 of
+standard cells and 2.95 m of wire. These are the figures in
+``runs/signoff.csv`` and the README. The own scripts pass but the clock
+report at the slow corner, which reads 0.187 ns of register skew against
+0.15 ns; the typical (0.120 ns) and fast (0.093 ns) corners pass.
+
