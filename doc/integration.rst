@@ -113,7 +113,7 @@ Fill and density
 
 The block is handed off without metal or active fill; only filler cells
 stand in its rows. The kit's density rules, run on the block's GDS alone
-(final layout of the recorded sign-off run), give:
+(final layout of the recorded sign-off run, 6 minutes), give:
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ stand in its rows. The kit's density rules, run on the block's GDS alone
      - 33.35%
      - 35% to 55%
    * - GatPoly
-     - 22.12%
+     - 22.11%
      - at least 15%
    * - Metal1
      - 26.45%

@@ -127,7 +127,8 @@ figure of 0.218 ns (0.493 ns) and a clock slew of 56 ps.
 
 An antenna probe outside sign-off, the kit's antenna deck changed so that a
 net counts as protected only where its own diode area exceeds the deck's
-threshold, found no violation on the GDS of the first tree or on this one.
+threshold, found no violation on the GDS of the first tree, on that of the rebalanced
+tree or on the final one.
 The probe is not part of the flow.
 
 The kit's density rules alone (its DRC runner with only the density table,
