@@ -129,7 +129,8 @@ An antenna probe outside sign-off, the kit's antenna deck changed so that a
 net counts as protected only where its own diode area exceeds the deck's
 threshold, found no violation on the GDS of the first tree, on that of the rebalanced
 tree or on the final one.
-The probe is not part of the flow.
+The probe is not part of the flow, and it was not shown failing on a bad
+input, so its empty reports weigh less than a check's.
 
 The kit's density rules alone (its DRC runner with only the density table,
 6 minutes) fail on the final GDS, which carries no fill: Activ 33.35%
