@@ -282,8 +282,8 @@ extraction. Skews are in ns; setup and hold are the flow's own extraction.
    * - tree builder's skew bound 0.01 in place of 0.05
      - same tree
      -
-     - no effect: the builder counts the macros' lead and the gates in its
-       own skew figure
+     - no effect: the builder's messages count the macros' lead and the
+       gates in the skew they report
    * - clock wire values set to the routed leaf layers
      - 0.522
      -
@@ -348,6 +348,13 @@ extraction. Skews are in ns; setup and hold are the flow's own extraction.
      - 0.219 (slow)
      - dropped: the stronger cells load their parents' nets and delay the
        neighbours
+   * - and, in a second round, one buffer in front of every leaf early by
+       more than 0.06 ns and the slowest stage above every late leaf one
+       size stronger
+     -
+     - 0.199 (slow); setup 0.322
+     - dropped: one buffer is more than most leaves need, and the delayed
+       leaves became the late end
 
 Before the clock ECO the tree kept 99.5% of the registers within -0.084
 and +0.084 ns of the mean at the slow corner; the early end was the
