@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS
 # From the final layout: the GDS, the LEF abstract, a Liberty model at each
-# corner, the routed netlist with and without supplies, the SPEF, the DEF
-# and the constraints of both modes with their values worked out. Each view
-# is written by flow/handoff.tcl in a session of its own; the folder is then
-# checked as a whole by scripts/check_handoff.py.
+# corner, the routed netlist with and without supplies, the SPEF, the DEF,
+# the constraints of both modes with their values worked out, and the pin
+# order. Each view is written by flow/handoff.tcl in a session of its own;
+# the folder is then checked as a whole by scripts/check_handoff.py.
 
 # This file is read before the layout files, so it sets the names it shares
 # with them in the same way.
@@ -12,6 +12,7 @@ SDC       ?= constraints/$(TOP)_func.sdc
 SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
 LAYPNR    ?= laypnr
 PYTHON    ?= python3
+PIN_ORDER ?= flow/pin_order.tsv
 
 HANDOFF_OUT     ?= $(BUILD)/handoff
 HANDOFF_WORK    ?= $(BUILD)/handoff_work
@@ -22,7 +23,8 @@ HANDOFF_RUN      = FUNC_SDC=$(SDC) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HAN
 
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(corner).lib) \
                  $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_OUT)/$(TOP)_func.sdc $(HANDOFF_OUT)/$(TOP)_shift.sdc \
-                 $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef $(HANDOFF_OUT)/$(TOP).def
+                 $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef $(HANDOFF_OUT)/$(TOP).def \
+                 $(HANDOFF_OUT)/$(TOP)_pin_order.tsv
 
 .PHONY: handoff check-handoff check-handoff-fault
 
@@ -54,22 +56,34 @@ $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef $(HANDOFF_OUT)/$(TOP).def: 
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF_OUT)/$(TOP)_pin_order.tsv: $(PIN_ORDER)
+	@mkdir -p $(@D)
+	cp $< $@
+
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --def $(FLOW_OUT)/final/$(TOP).def \
-                --corners $(HANDOFF_CORNERS) --clocks clk pclk
+                --corners $(HANDOFF_CORNERS) --clocks clk pclk --pin-order $(PIN_ORDER)
 
 check-handoff:
 	@$(HANDOFF_CHECK) --folder $(HANDOFF_OUT)
 
-# A copy of the folder whose LEF has lost the pin scan_en must fail.
+# Two copies of the folder must fail: one whose LEF has lost the pin
+# scan_en, and one whose LEF has in0_i[0] and in0_i[1] swapped.
 HANDOFF_FAULT := $(BUILD)/handoff_fault
 
 check-handoff-fault: $(HANDOFF_VIEWS)
-	@rm -rf $(HANDOFF_FAULT) && cp -r $(HANDOFF_OUT) $(HANDOFF_FAULT)
+	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)
+	@cp -r $(HANDOFF_OUT) $(HANDOFF_FAULT)/missing && cp -r $(HANDOFF_OUT) $(HANDOFF_FAULT)/swapped
 	@awk '/^ *PIN scan_en$$/ {skip = 1} !skip {print} skip && /^ *END scan_en$$/ {skip = 0}' \
-	  $(HANDOFF_OUT)/$(TOP).lef > $(HANDOFF_FAULT)/$(TOP).lef
-	@! cmp -s $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_FAULT)/$(TOP).lef || { echo "check-handoff-fault: no fault made"; exit 1; }
-	@if $(HANDOFF_CHECK) --folder $(HANDOFF_FAULT) > $(HANDOFF_FAULT)/check.log 2>&1; then \
-	  cat $(HANDOFF_FAULT)/check.log; echo "check-handoff-fault: FAIL, the missing pin was not found"; exit 1; \
-	else \
-	  grep FAIL $(HANDOFF_FAULT)/check.log; echo "check-handoff-fault: PASS, the check failed as it must"; \
-	fi
+	  $(HANDOFF_OUT)/$(TOP).lef > $(HANDOFF_FAULT)/missing/$(TOP).lef
+	@sed -e 's/^  PIN in0_i\[0\]$$/  PIN in0_i[swap]/' -e 's/^  END in0_i\[0\]$$/  END in0_i[swap]/' \
+	     -e 's/^  PIN in0_i\[1\]$$/  PIN in0_i[0]/' -e 's/^  END in0_i\[1\]$$/  END in0_i[0]/' \
+	     -e 's/^  PIN in0_i\[swap\]$$/  PIN in0_i[1]/' -e 's/^  END in0_i\[swap\]$$/  END in0_i[1]/' \
+	  $(HANDOFF_OUT)/$(TOP).lef > $(HANDOFF_FAULT)/swapped/$(TOP).lef
+	@for fault in missing swapped; do \
+	  ! cmp -s $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_FAULT)/$$fault/$(TOP).lef || { echo "check-handoff-fault: no $$fault fault made"; exit 1; }; \
+	  if $(HANDOFF_CHECK) --folder $(HANDOFF_FAULT)/$$fault > $(HANDOFF_FAULT)/$$fault.log 2>&1; then \
+	    cat $(HANDOFF_FAULT)/$$fault.log; echo "check-handoff-fault: FAIL, the $$fault pin was not found"; exit 1; \
+	  fi; \
+	  grep FAIL $(HANDOFF_FAULT)/$$fault.log; \
+	done; \
+	echo "check-handoff-fault: PASS, the check failed on both copies as it must"

@@ -17,8 +17,8 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SCAN_CHAINS SCAN_ENABLE_PORT SCAN_LOCKUP_CELL SCAN_OUT_BUFFER SCAN_HOP_BUFFER SCAN_HOP_LIMIT SCAN_SYNC SCAN_CHAIN_FILE
 export GRID_RAIL_WIDTH GRID_TOP_WIDTH GRID_TOP_PITCH GRID_TOP_OFFSET
 export GRID_MACRO_WIDTH GRID_MACRO_PITCH GRID_MACRO_OFFSET
-export PIN_LAYER_SIDES PIN_LAYER_ENDS
-export DONT_USE PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_SEED PLACE_WEST_UNITS SPARE_CELLS SPARE_SPREAD SPARE_DENSITY SPARE_NEAR
+export PIN_LAYER_SIDES PIN_LAYER_ENDS PIN_ORDER
+export DONT_USE PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_SEED PLACE_WEST_UNITS SPARE_CELLS SPARE_NEAR SPARE_BITS
 export PLACE_REPAIR_OPTIONS RECURRENCE_CLOCK RECURRENCE_ENDPOINTS RECURRENCE_SLACK_MIN
 
 # STAGES
@@ -44,8 +44,8 @@ grid_VARS  := GRID_RAIL_WIDTH GRID_TOP_WIDTH GRID_TOP_PITCH GRID_TOP_OFFSET GRID
               GRID_MACRO_PITCH GRID_MACRO_OFFSET
 
 pins_FROM  := grid
-pins_FILES := flow/pins.tcl
-pins_VARS  := PIN_LAYER_SIDES PIN_LAYER_ENDS
+pins_FILES := flow/pins.tcl $(PIN_ORDER)
+pins_VARS  := PIN_LAYER_SIDES PIN_LAYER_ENDS PIN_ORDER
 
 gplace_FROM  := pins
 gplace_FILES := flow/global_place.tcl $(SDC) $(WIRE_RC)
@@ -56,7 +56,7 @@ gplace_VARS  := DONT_USE PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_
 stitch_FROM  := gplace
 stitch_FILES := flow/stitch.tcl
 stitch_VARS  := SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_OUT_BUFFER SCAN_HOP_BUFFER SCAN_HOP_LIMIT SCAN_SYNC SCAN_CHAIN_FILE SPARE_CELLS \
-                SPARE_SPREAD SPARE_DENSITY SPARE_NEAR TIE_FANOUT
+                SPARE_NEAR SPARE_BITS TIE_FANOUT
 
 place_FROM  := stitch
 place_FILES := flow/detail_place.tcl $(SDC) $(WIRE_RC)
@@ -87,7 +87,18 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 # The floorplan starts from the synthesized netlist.
 $(FLOW_OUT)/floorplan/inputs.sha256: $(NETLIST)
 
-.PHONY: layout-inputs floorplan place flow-place check-floorplan placement-picture early
+# PIN ORDER
+# Writes a new pin order from the plan's stretches on the grid stage. The
+# committed order is then what the pins stage reads.
+.PHONY: pin-order
+pin-order: $(FLOW_OUT)/grid/$(TOP).odb
+	@mkdir -p $(FLOW_OUT)/pins
+	PIN_ORDER_WRITE=$(abspath $(PIN_ORDER)) $(LAYPNR) -threads $(FLOW_THREADS) -no_splash -exit \
+	  -log $(FLOW_OUT)/pins/pin_order.log flow/pins.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(FLOW_OUT)/pins/pin_order.log; exit 1; }
+	@grep -vc '^#' $(PIN_ORDER) | sed 's/$$/ pins written to $(subst /,\/,$(PIN_ORDER))/'
+
+.PHONY: layout-inputs floorplan place flow-place check-floorplan check-floorplan-fault placement-picture early
 layout-inputs:
 
 floorplan: $(FLOW_OUT)/pins/$(TOP).odb
@@ -98,7 +109,25 @@ place flow-place: $(FLOW_OUT)/place/$(TOP).odb
 check-floorplan: $(FLOW_OUT)/place/$(TOP).odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk \
 	  --floorplan $(FLOW_OUT)/floorplan/$(TOP).def --placed $(FLOW_OUT)/place/$(TOP).def \
-	  --chains $(SCAN_CHAIN_FILE) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+	  --chains $(SCAN_CHAIN_FILE) --pin-order $(PIN_ORDER) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+
+# The placed layout with the die of the RTL freeze (2424.00 x 1224.72 um,
+# 1.979:1) must fail the die outline.
+FLOORPLAN_FAULT := $(FLOW_OUT)/floorplan_fault
+check-floorplan-fault: $(FLOW_OUT)/place/$(TOP).odb
+	@mkdir -p $(FLOORPLAN_FAULT)
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2424000 1224720 ) ;/' $(FLOW_OUT)/place/$(TOP).def > $(FLOORPLAN_FAULT)/$(TOP).def
+	@! cmp -s $(FLOW_OUT)/place/$(TOP).def $(FLOORPLAN_FAULT)/$(TOP).def || { echo "check-floorplan-fault: the die did not change"; exit 1; }
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk \
+	  --floorplan $(FLOW_OUT)/floorplan/$(TOP).def --placed $(FLOORPLAN_FAULT)/$(TOP).def \
+	  --chains $(SCAN_CHAIN_FILE) --pin-order $(PIN_ORDER) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+	  > $(FLOORPLAN_FAULT)/check.log 2>&1 || status=$$?; \
+	grep '^FAIL die outline' $(FLOORPLAN_FAULT)/check.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL die outline' $(FLOORPLAN_FAULT)/check.log; then \
+	  echo "check-floorplan-fault: the 1.979:1 die was not reported (exit $$status)"; exit 1; \
+	fi; \
+	echo "check-floorplan-fault: the 1.979:1 die fails the floorplan check, as it should"
 
 early: $(FLOW_OUT)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place/$(TOP).def --out $(FLOW_OUT)/early_place
