@@ -18,6 +18,8 @@ PORT_BUFFER = sg13g2_buf_4
 # Trunks take Metal4 and Metal5, where nine tenths of their wire went before
 # they were held there.
 CTS_CLUSTER_SIZE   = 8
+# Leaf clusters may span the block; bounds of 60 and 150 um gave more skew.
+CTS_CLUSTER_DIAMETER = 1000
 CTS_MAX_SKEW       = 0.05
 CLOCK_TRUNK_LAYERS = Metal4-Metal5
 MACRO_CLOCK_PINS   = A_CLK B_CLK
@@ -36,9 +38,9 @@ GATE_LIFT_SKEW_GROWTH = 0.03
 GATE_COMP_LIMIT      = 0.05
 
 # CLOCK ECO
-# After detailed routing, a gated branch early by more than this gets one
-# buffer in front of its gate.
-CLOCK_ECO_EARLY = 0.07
+# After detailed routing, a gated branch or a leaf early by more than this
+# gets one buffer in front of its gate or leaf buffer.
+CLOCK_ECO_EARLY = 0.06
 CLOCK_ECO_CELL  = sg13g2_buf_1
 
 # SHIFT BALANCE

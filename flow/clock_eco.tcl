@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] backend.tcl]
 # global-route estimates; after detailed routing some of their branches come
 # out early. On extracted wires, each gated branch that is early by more
 # than CLOCK_ECO_EARLY gets one buffer of CLOCK_ECO_CELL in front of its
-# gate's clock input. Only the new buffers and the nets they split are
-# routed again.
+# gate's clock input, and so does each leaf buffer of the tree whose
+# registers are early by as much. Only the new buffers and the nets they
+# split are routed again.
 
 open_corners route/detail
 read_built_constraints
@@ -43,6 +44,46 @@ foreach gate [[ord::get_db_block] getInsts] {
   lappend delayed $name
   puts [format "gated branch of %s early by %.3f ns: one %s in front of its gate" \
     $name [expr {-$late}] $::env(CLOCK_ECO_CELL)]
+}
+
+# Leaf buffers that drive flip-flops only
+foreach leaf [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_leaf_* [$leaf getName]]} {
+    continue
+  }
+  set times {}
+  set clock {}
+  foreach iterm [[[$leaf getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    set found {}
+    if {[[$sink getMaster] isSequential] && [[$sink getMaster] getName] ni [list $::env(MACRO_MASTER) $::env(CLOCK_GATE_CELL)]} {
+      set found [clock_arrival [get_pins "[string map {[ \\[ ] \\]} [$sink getName]]/[[$iterm getMTerm] getName]"] $slow]
+    }
+    if {$found eq ""} {
+      set times {}
+      break
+    }
+    lassign $found clock time
+    lappend times $time
+  }
+  if {[llength $times] == 0} {
+    continue
+  }
+  if {![dict exists $states $clock]} {
+    dict set states $clock [clock_state $clock $slow]
+  }
+  set late [expr {[mean $times] - [dict get [dict get $states $clock] mean]}]
+  if {$late >= -$::env(CLOCK_ECO_EARLY)} {
+    continue
+  }
+  set name [$leaf getName]
+  insert_buffer -load_pins [get_pins $name/A] -buffer_cell $::env(CLOCK_ECO_CELL) \
+    -buffer_name ${name}_delay -net_name ${name}_delay
+  lappend delayed $name
+  puts [format "leaf %s early by %.3f ns: one %s in front of it" $name [expr {-$late}] $::env(CLOCK_ECO_CELL)]
 }
 
 set markers 0

@@ -43,7 +43,8 @@ detailed_placement
 # real lead and then removed, so the read data leave the macros early.
 set macro_pins [macro_clock_pins]
 set_clock_latency -$::env(MACRO_CLOCK_LEAD) $macro_pins
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_ARGS)
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_TOOL_ARGS)
 
 # GATED BRANCHES
 # The tree is built again with the lateness of each late gated branch set
@@ -60,7 +61,8 @@ foreach branch $branches {
   lassign $branch pins late
   set_clock_latency [expr {-$late}] $pins
 }
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_ARGS)
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_TOOL_ARGS)
 
 # CLOCK GATES
 # The gates still late after a first global route are moved up the tree.

@@ -45,14 +45,10 @@ set rows [expr {round(sqrt($core_area / $ratio) / $row_height)}]
 set sites [expr {round($ratio * $rows * $row_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-set margin_x [expr {int(ceil([dbu $::env(DIE_MARGIN)] / double($site_width))) * $site_width}]
-set margin_y [expr {int(ceil([dbu $::env(DIE_MARGIN)] / double($row_height))) * $row_height}]
 
-initialize_floorplan -site $::env(SITE_NAME) \
-  -die_area [list 0 0 [microns [expr {$core_width + 2 * $margin_x}]] [microns [expr {$core_height + 2 * $margin_y}]]] \
-  -core_area [list [microns $margin_x] [microns $margin_y] \
-                [microns [expr {$margin_x + $core_width}]] [microns [expr {$margin_y + $core_height}]]]
-
+# The die is exactly twice as wide as tall. The north and south margins are
+# the smallest on the routing grid from DIE_MARGIN up that leaves east and
+# west margins on the site grid; these then come out about twice as wide.
 set tracks_file [open $::env(TRACKS_INFO)]
 set tracks {}
 foreach line [split [read $tracks_file] "\n"] {
@@ -62,6 +58,28 @@ foreach line [split [read $tracks_file] "\n"] {
   }
 }
 close $tracks_file
+set y_pitch [dbu [lindex [dict get $tracks $::env(MIN_ROUTING_LAYER) Y] 1]]
+if {$rows % 2 != 0} {
+  incr rows
+  set core_height [expr {$rows * $row_height}]
+}
+set margin_y [expr {int(ceil([dbu $::env(DIE_MARGIN)] / double($y_pitch))) * $y_pitch}]
+for {set step 0} {$step < 64} {incr step} {
+  set margin_x [expr {$core_height + 2 * $margin_y - $core_width / 2}]
+  if {$margin_x >= $margin_y && $margin_x % $site_width == 0} {
+    break
+  }
+  incr margin_y $y_pitch
+}
+if {$step == 64 || 2 * ($core_height + 2 * $margin_y) != $core_width + 2 * $margin_x} {
+  error "no die twice as wide as tall on the grid for a core of $core_width x $core_height"
+}
+
+initialize_floorplan -site $::env(SITE_NAME) \
+  -die_area [list 0 0 [microns [expr {$core_width + 2 * $margin_x}]] [microns [expr {$core_height + 2 * $margin_y}]]] \
+  -core_area [list [microns $margin_x] [microns $margin_y] \
+                [microns [expr {$margin_x + $core_width}]] [microns [expr {$margin_y + $core_height}]]]
+
 dict for {layer axes} $tracks {
   lassign [dict get $axes X] x_offset x_pitch
   lassign [dict get $axes Y] y_offset y_pitch

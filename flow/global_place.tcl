@@ -43,6 +43,15 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
 global_placement {*}$options
 lift_recurrence_bound
 
+# The region has done its work once the strip's cells are placed. Left in,
+# it would keep every later buffer out of the strip, clock tree buffers
+# included, and these would stand at its edge, up to 240 um from the
+# registers they drive.
+if {[info exists region]} {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

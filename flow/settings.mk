@@ -56,6 +56,7 @@ GRID_MACRO_OFFSET = 8.0
 # PINS
 PIN_LAYER_SIDES = Metal3
 PIN_LAYER_ENDS  = Metal4
+PIN_ORDER       = flow/pin_order.tsv
 
 # GLOBAL PLACEMENT
 DONT_USE = sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_dlygate4sd* \
@@ -75,9 +76,8 @@ SPARE_CELLS = sg13g2_nand2_1:43 sg13g2_nor2_1:35 sg13g2_a21oi_1:35 sg13g2_xnor2_
               sg13g2_nor2b_1:5 sg13g2_and2_1:5 sg13g2_nor4_1:3 sg13g2_nand3b_1:3 \
               sg13g2_and4_1:3 sg13g2_and3_1:3 sg13g2_a221oi_1:2 sg13g2_nand4_1:1 \
               sg13g2_or4_1:1 sg13g2_or3_1:1 sg13g2_buf_1:1
-SPARE_SPREAD  = 4
-SPARE_DENSITY = 0.85
 SPARE_NEAR  = u_band0*u_tap0*u_acc* u_band0*u_tap1*u_acc* u_band1*u_tap0*u_acc* u_band1*u_tap1*u_acc*
+SPARE_BITS  = write_data*
 
 # DETAILED PLACEMENT AND TIMING
 PLACE_REPAIR_OPTIONS = -skip_pin_swap

@@ -14,124 +14,54 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# FREE AREA BY BIN
-set bin [dbu 10.0]
-set core [$block getCoreArea]
-set columns [expr {([$core xMax] - [$core xMin]) / $bin}]
-set rows [expr {([$core yMax] - [$core yMin]) / $bin}]
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set free($column,$row) [expr {$bin * $bin}]
-  }
-}
-proc block_box {box} {
-  global bin core free blocked columns rows
-  set first_column [expr {max(0, ([$box xMin] - [$core xMin]) / $bin)}]
-  set last_column [expr {min($columns - 1, ([$box xMax] - [$core xMin]) / $bin)}]
-  set first_row [expr {max(0, ([$box yMin] - [$core yMin]) / $bin)}]
-  set last_row [expr {min($rows - 1, ([$box yMax] - [$core yMin]) / $bin)}]
-  for {set column $first_column} {$column <= $last_column} {incr column} {
-    for {set row $first_row} {$row <= $last_row} {incr row} {
-      set free($column,$row) 0
-      set blocked($column,$row) 1
-    }
-  }
-}
-foreach blockage [$block getBlockages] {
-  block_box [$blockage getBBox]
-}
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
-    continue
-  }
-  if {[[$inst getMaster] isBlock]} {
-    block_box [$inst getBBox]
-    continue
-  }
-  lassign [center $inst] x y
-  set column [expr {min($columns - 1, max(0, ($x - [$core xMin]) / $bin))}]
-  set row [expr {min($rows - 1, max(0, ($y - [$core yMin]) / $bin))}]
-  set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
-  set free($column,$row) [expr {max(0, $free($column,$row) - $area)}]
-}
-
 # SPARE GATES
-# Each group is spread over the nearest square of bins, a few times its own
-# area, that the group does not fill beyond the spare density. Its inputs are
-# tied low and every cell is kept from repair.
+# Each group stands beside the gain register of its accumulator, in bit
+# order: the cells are dealt out by type over the register's bits, so every
+# bit has a slice of mixed spares next to its flip-flop, where the ECO's
+# step on that bit goes. A group in a square of its own put the step's
+# gates up to 70 um apart and cost the recurrence about 1 ns. Inputs are
+# tied low and every cell is kept from repair; legalization finds the
+# spares their final sites.
 set cells {}
-set spare_area 0
 foreach item $::env(SPARE_CELLS) {
   lassign [split $item :] cell count
-  set master [find_master $cell]
   for {set k 0} {$k < $count} {incr k} {
     lappend cells $cell
-    incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
   }
 }
-set side [expr {int(ceil(sqrt($::env(SPARE_SPREAD) * double($spare_area)) / $bin))}]
+
+proc bit_index {name} {
+  if {![regexp {\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    error "no bit index in $name"
+  }
+  return $bit
+}
 
 set spare_count 0
 set group_index 0
 foreach pattern $::env(SPARE_NEAR) {
-  set sum_x 0
-  set sum_y 0
-  set found 0
+  set flops {}
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]] && [$inst isPlaced]} {
-      lassign [center $inst] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr found
+    if {[string match $pattern$::env(SPARE_BITS) [$inst getName]] && [$inst isPlaced]} {
+      lappend flops [list [bit_index [$inst getName]] $inst]
     }
   }
-  if {$found == 0} {
-    error "no placed cells match $pattern"
+  if {[llength $flops] == 0} {
+    error "no placed register bits match $pattern$::env(SPARE_BITS)"
   }
-  set middle_x [expr {$sum_x / $found}]
-  set middle_y [expr {$sum_y / $found}]
-
-  set best ""
-  for {set column 0} {$column <= $columns - $side} {incr column} {
-    for {set row 0} {$row <= $rows - $side} {incr row} {
-      set room 0
-      set open 1
-      for {set dx 0} {$dx < $side && $open} {incr dx} {
-        for {set dy 0} {$dy < $side} {incr dy} {
-          set key "[expr {$column + $dx}],[expr {$row + $dy}]"
-          if {[info exists blocked($key)]} {
-            set open 0
-            break
-          }
-          set room [expr {$room + $free($key)}]
-        }
-      }
-      set window [expr {$side * $side * $bin * $bin}]
-      if {!$open || $window - $room + $spare_area > $::env(SPARE_DENSITY) * $window} {
-        continue
-      }
-      set x [expr {[$core xMin] + ($column + $side / 2.0) * $bin}]
-      set y [expr {[$core yMin] + ($row + $side / 2.0) * $bin}]
-      set distance [expr {hypot($x - $middle_x, $y - $middle_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $column $row $x $y]
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "no room for the spare group near $pattern"
-  }
-  lassign $best distance first_column first_row window_x window_y
-
-  set per_row [expr {int(ceil(sqrt([llength $cells])))}]
-  set pitch [expr {$side * $bin / double($per_row)}]
+  set flops [lsort -integer -index 0 $flops]
+  set slices [llength $flops]
   set inputs {}
   set spares {}
   set index 0
+  set step [dbu 2.4]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   foreach cell $cells {
     set spare [odb::dbInst_create $block [find_master $cell] "spare_${group_index}_$index"]
-    place_near $spare [expr {round([$core xMin] + $first_column * $bin + ($index % $per_row + 0.5) * $pitch)}] \
-      [expr {round([$core yMin] + $first_row * $bin + ($index / $per_row + 0.5) * $pitch)}]
+    lassign [center [lindex [lindex $flops [expr {$index % $slices}]] 1]] x y
+    set place [expr {$index / $slices}]
+    set side [expr {$place % 2 ? 1 : -1}]
+    place_near $spare [expr {$x + $side * (($place / 2) + 1) * $step}] [expr {$y + $side * $row_height}]
     lappend spares $spare
     foreach iterm [$spare getITerms] {
       if {[$iterm isInputSignal]} {
@@ -139,11 +69,6 @@ foreach pattern $::env(SPARE_NEAR) {
       }
     }
     incr index
-  }
-  for {set dx 0} {$dx < $side} {incr dx} {
-    for {set dy 0} {$dy < $side} {incr dy} {
-      set blocked([expr {$first_column + $dx}],[expr {$first_row + $dy}]) 1
-    }
   }
   set tie_index 0
   foreach group [tie_groups $inputs] {
@@ -155,9 +80,8 @@ foreach pattern $::env(SPARE_NEAR) {
   foreach inst $spares {
     $inst setDoNotTouch 1
   }
-  puts [format "spare group %d near %s: %d cells and %d tie cells at %.1f %.1f, %.1f um from the middle at %.1f %.1f" \
-          $group_index $pattern [llength $cells] $tie_index [microns $window_x] [microns $window_y] \
-          [microns $distance] [microns $middle_x] [microns $middle_y]]
+  puts [format "spare group %d near %s: %d cells in %d slices and %d tie cells" \
+          $group_index $pattern [llength $cells] $slices $tie_index]
   incr spare_count [llength $cells]
   incr group_index
 }

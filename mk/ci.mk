@@ -6,7 +6,7 @@ CI_OUT := $(BUILD)/ci
 
 # The hand-off steps build the layout to GDS first and then write and check
 # the hand-off views, once on the real folder and once on a broken copy.
-CI_STEPS := ci-function unit flow-place check-floorplan check-supplies equivalence early checks checks-placed \
+CI_STEPS := ci-function unit flow-place check-floorplan check-floorplan-fault check-supplies equivalence early checks checks-placed \
             handoff check-handoff-fault
 
 ci: $(CI_STEPS)

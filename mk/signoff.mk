@@ -13,3 +13,9 @@ signoff: flow-final
 	exit $$status
 
 signoff-scripts: check-floorplan check-supplies checks checks-placed clock-report
+
+# The power feeds follow the TopMetal1 straps of the routed layout. Run this
+# after a change of outline or grid, and commit the result.
+.PHONY: power-sources
+power-sources: flow-final
+	python3 scripts/power_sources.py --def $(BUILD)/flow/final/$(TOP).def --out signoff/$(TOP).power.toml

@@ -2,13 +2,13 @@
 
 import argparse
 import fnmatch
-import math
 import re
 import sys
 
 UTILIZATION_TOLERANCE = 1.0  # percentage points
 RATIO_TOLERANCE = 0.01
 FLUSH_TOLERANCE = 0.5  # um, one site
+PIN_TOLERANCE = 0.005  # um, the manufacturing grid
 ROW_ORIENT = {"north": "N", "spine_up": "FS", "spine_low": "N", "south": "FS"}
 ROW_FACES = {"north": "south", "spine_up": "north", "spine_low": "south", "south": "north"}
 
@@ -89,17 +89,22 @@ def def_statements(path, section):
 
 
 def read_def(path, placed=True):
-    layout = {"components": {}, "pins": {}, "nets": {}}
+    layout = {"components": {}, "pins": {}, "nets": {}, "rows": []}
     for line in open(path):
         if line.startswith("UNITS DISTANCE MICRONS"):
             layout["units"] = int(line.split()[3])
         elif line.startswith("DIEAREA"):
             numbers = [int(value) for value in re.findall(r"-?\d+", line)]
             layout["die"] = numbers[:4]
+        elif line.startswith("ROW "):
+            row = re.fullmatch(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0 ;", line.strip())
+            if not row:
+                raise InputError(f"{path}: unread row: {line.strip()[:120]}")
+            layout["rows"].append((row.group(1), *[int(value) for value in row.groups()[1:]]))
         elif line.startswith("COMPONENTS"):
             break
-    if "units" not in layout or "die" not in layout:
-        raise InputError(f"{path}: no units or die area")
+    if "units" not in layout or "die" not in layout or not layout["rows"]:
+        raise InputError(f"{path}: no units, die area or rows")
     units = layout["units"]
     layout["die"] = [value / units for value in layout["die"]]
 
@@ -139,6 +144,20 @@ def read_def(path, placed=True):
         terms = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
         layout["nets"][match.group(1)] = terms
     return layout
+
+
+def read_pin_order(path):
+    order = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 5 or fields[1] not in ("west", "east", "north", "south") or not fields[2].isdigit():
+            raise InputError(f"{path}:{number}: unread line")
+        if fields[0] in order:
+            raise InputError(f"{path}:{number}: {fields[0]} is listed twice")
+        order[fields[0]] = (fields[1], int(fields[2]), float(fields[3]), fields[4])
+    return order
 
 
 # GEOMETRY
@@ -189,11 +208,12 @@ def run(args):
 
     macro_master = setting("MACRO_MASTER")
     site_width, row_height = sites[setting("SITE_NAME")]
-    margin = setting("DIE_MARGIN", float)
-    margin_x = math.ceil(margin / site_width - 1e-9) * site_width
-    margin_y = math.ceil(margin / row_height - 1e-9) * row_height
     die = placed["die"]
-    core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y]
+    units = placed["units"]
+    core = [min(x for _site, x, _y, _count, _step in placed["rows"]) / units,
+            min(y for _site, _x, y, _count, _step in placed["rows"]) / units,
+            max(x + count * step for _site, x, _y, count, step in placed["rows"]) / units,
+            max(y for _site, _x, y, _count, _step in placed["rows"]) / units + row_height]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     for layout, path in ((start, args.floorplan), (placed, args.placed)):
         for name, (master, *_rest) in layout["components"].items():
@@ -208,8 +228,14 @@ def run(args):
                  f"{utilization:.2f}% against {target:.0f}% +- {UTILIZATION_TOLERANCE}")
     ratio = core_width / core_height
     wanted = setting("CORE_WIDTH_RATIO", float)
-    report.check("outline", abs(ratio / wanted - 1) <= RATIO_TOLERANCE and start["die"] == die,
+    report.check("core outline", abs(ratio / wanted - 1) <= RATIO_TOLERANCE and start["die"] == die,
                  f"core {core_width:.2f} x {core_height:.2f} um, width {ratio:.3f} times height")
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    report.check("die outline", round(die_width * units) == round(wanted * die_height * units)
+                 and min(margins) >= setting("DIE_MARGIN", float) - 1e-6,
+                 f"die {die_width:.2f} x {die_height:.2f} um, width {die_width / die_height:.4f} times height, "
+                 f"margins west/south/east/north {' '.join(f'{value:.2f}' for value in margins)} um")
 
     # MACROS
     macro_width, macro_height = sizes[macro_master]
@@ -313,6 +339,34 @@ def run(args):
             problems.append(f"{name} is on {layer}, not {wanted_layer}")
     report.check("pins", not problems, "; ".join(problems[:5]) or
                  f"{len(placed['pins'])} signal pins on their edges and stretches")
+
+    # PIN ORDER
+    order = read_pin_order(args.pin_order)
+    problems = []
+    for name in sorted(set(order) | set(placed["pins"])):
+        if name not in order:
+            problems.append(f"{name} is not in the pin order")
+            continue
+        if name not in placed["pins"]:
+            problems.append(f"{name} of the pin order is not a pin")
+            continue
+        edge, index, along, wanted_layer = order[name]
+        layer, x, y, _net = placed["pins"][name]
+        placed_along = y if edge in ("west", "east") else x
+        placed_edge = ("west" if abs(x - die[0]) < 1.0 else "east" if abs(x - die[2]) < 1.0 else
+                       "south" if abs(y - die[1]) < 1.0 else "north" if abs(y - die[3]) < 1.0 else "inside")
+        if placed_edge != edge or abs(placed_along - along) > PIN_TOLERANCE or layer != wanted_layer:
+            problems.append(f"{name} is at {placed_edge} {placed_along:.3f} on {layer}, "
+                            f"the order gives {edge} {along:.3f} on {wanted_layer}")
+    for edge in ("west", "east", "north", "south"):
+        names = sorted((index, name) for name, (pin_edge, index, _along, _layer) in order.items() if pin_edge == edge)
+        if [index for index, _name in names] != list(range(len(names))):
+            problems.append(f"the {edge} edge of the pin order is not numbered 0 to {len(names) - 1}")
+        places = [order[name][2] for _index, name in names]
+        if places != sorted(places):
+            problems.append(f"the {edge} edge of the pin order does not run in order of place")
+    report.check("pin order", not problems, "; ".join(problems[:5]) or
+                 f"{len(order)} pins at the places of {args.pin_order}")
 
     # TIES
     fanout = setting("TIE_FANOUT", int)
@@ -420,6 +474,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--pin-order", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
     try:

@@ -2,7 +2,8 @@
 """Check the hand-off folder as a whole against the final DEF.
 
 Every view must be there and not empty. The LEF macro must have the die's
-size and exactly the DEF's pins, supplies included. Each Liberty model, both
+size and exactly the DEF's pins, supplies included, each signal pin at the
+edge, place and layer of the pin order. Each Liberty model, both
 netlists and the DEF must name the same signal ports. Both constraint files
 must create every clock. The GDS must start with a GDS header and the SPEF
 must name the design. Anything missing or unreadable fails the check.
@@ -79,6 +80,34 @@ def lef_macro(text, top):
     return (float(size.group(1)), float(size.group(2))) if size else None, {p.replace("\\", "") for p in pins}
 
 
+def lef_pin_places(text, top, size):
+    body = re.search(rf"^MACRO {re.escape(top)}\s*$(.*?)^END {re.escape(top)}\s*$", text, re.M | re.S)
+    places = {}
+    for name, pin in re.findall(r"^  PIN (\S+)\s*$(.*?)^  END \1\s*$", body.group(1), re.M | re.S):
+        shape = re.search(r"^\s*LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", pin, re.M)
+        if not shape:
+            continue
+        layer = shape.group(1)
+        x0, y0, x1, y1 = (float(value) for value in shape.groups()[1:])
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        edge = ("west" if x0 < 0.005 else "east" if abs(x1 - size[0]) < 0.005 else
+                "south" if y0 < 0.005 else "north" if abs(y1 - size[1]) < 0.005 else "inside")
+        places[name.replace("\\", "")] = (edge, y if edge in ("west", "east") else x, layer)
+    return places
+
+
+def read_pin_order(path):
+    order = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 5:
+            raise ValueError(f"{path}:{number}: unread line")
+        order[fields[0]] = (fields[1], float(fields[3]), fields[4])
+    return order
+
+
 def liberty_ports(text, top):
     cell = re.search(rf'^\s*cell\s*\(\s*"?{re.escape(top)}"?\s*\)', text, re.M)
     if not cell:
@@ -104,6 +133,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
+    parser.add_argument("--pin-order", required=True)
     args = parser.parse_args()
     check = Check()
     top = args.top
@@ -115,6 +145,11 @@ def main():
     die, pins = def_ports(def_text)
     if die is None:
         print(f"check-handoff: FAIL (DIEAREA, UNITS or PINS not found in {args.def_file})")
+        return 1
+    try:
+        order = read_pin_order(args.pin_order)
+    except (OSError, ValueError) as error:
+        print(f"check-handoff: FAIL ({error})")
         return 1
     signals = {base(name) for name in pins - SUPPLIES}
     check.passed(f"final DEF: die {die[0]:.2f} x {die[1]:.2f} um, {len(pins)} pins")
@@ -134,6 +169,23 @@ def main():
             else:
                 check.passed(f"{top}.lef: size {size[0]} x {size[1]} um")
             check.compare(f"{top}.lef pins against the DEF", lef_pins, pins)
+            if size is not None:
+                places = lef_pin_places(lef, top, size)
+                problems = []
+                for name, (edge, along, layer) in sorted(order.items()):
+                    if name not in places:
+                        problems.append(f"{name} has no shape")
+                        continue
+                    found_edge, found_along, found_layer = places[name]
+                    if found_edge != edge or abs(found_along - along) > 0.005 or found_layer != layer:
+                        problems.append(f"{name} at {found_edge} {found_along:.3f} on {found_layer}, "
+                                        f"the order gives {edge} {along:.3f} on {layer}")
+                extra = sorted(set(places) - set(order) - SUPPLIES)
+                problems += [f"{name} is not in the pin order" for name in extra]
+                if problems:
+                    check.failed(f"{top}.lef against the pin order: {'; '.join(problems[:5])}")
+                else:
+                    check.passed(f"{top}.lef: {len(order)} signal pins at the places of the pin order")
 
     for corner in args.corners:
         name = f"{top}_{corner}.lib"

@@ -1,4 +1,5 @@
-include = ["signoff/dhulera_dpd.limits.toml", "signoff/dhulera_dpd.common.toml"]
+include = ["signoff/dhulera_dpd.limits.toml", "signoff/dhulera_dpd.common.toml",
+           "signoff/dhulera_dpd.power.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,4 +1,5 @@
-include = ["signoff/dhulera_dpd_eco.limits.toml", "signoff/dhulera_dpd.common.toml"]
+include = ["signoff/dhulera_dpd_eco.limits.toml", "signoff/dhulera_dpd.common.toml",
+           "signoff/dhulera_dpd.power.toml"]
 name = "dhulera_dpd_eco"
 design = "build/eco/src/design.json"
 patience = 3
@@ -10,8 +11,9 @@ gds = "build/eco/final/dhulera_dpd.gds"
 
 [frozen]
 start = "build/flow/final/dhulera_dpd.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the leakage step is a functional ECO on the routed base: macros, pins, grid and clock tree stay as they are"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_regs.leakage_enable$_DFF_PP0_"]
+reason = "the leakage step is a functional ECO on the routed base: macros, pins, grid, clock tree and every placed cell stay as they are; the one new flip-flop, CTRL[8], joins the existing leaf of the CTRL clock gate and is the only change to the clock tree"
 
 # ECO BUDGETS
 [[goal]]
