@@ -7,7 +7,7 @@ SYNTH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SYNTH_LIBS := $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth equivalence size-sweep synth-trial synth-inputs
+.PHONY: synth equivalence size-sweep synth-inputs
 
 synth: $(SYNTH_NETLIST)
 
@@ -65,36 +65,4 @@ $(SIZE_DIR)/width%/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	@test "$$(grep -c 'ERROR_WIDTH *= *$*;' $(@D)/dpd_pkg.sv)" = 1 \
 	  || { echo "size-sweep: no single ERROR_WIDTH setting in $(SIZE_PKG)"; exit 1; }
 	gatesyn tools/synth.tcl $(@D) $(TOP) $(SYNTH_SDC) $(patsubst $(SIZE_PKG),$(@D)/dpd_pkg.sv,$(SYNTH_RTL)) \
-	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
-
-# TRIAL OF THE LEAKAGE STEP
-TRIAL_DIR := $(BUILD)/flow/trial
-TRIAL_SDC := constraints/dpd_bin_accumulator.sdc
-TRIAL_RTL := rtl/dpd_pkg.sv rtl/dpd_clock_gate.sv
-
-synth-trial: $(TRIAL_DIR)/before/dpd_bin_accumulator.v $(TRIAL_DIR)/after/dpd_bin_accumulator.v \
-             $(TRIAL_DIR)/after_i/dpd_bin_accumulator.v
-
-$(TRIAL_DIR)/inputs.sha256: synth-inputs
-	$(call synth-stamp,$(TRIAL_RTL) rtl/dpd_bin_accumulator.sv eco/leakage_step.patch tools/synth.tcl $(TRIAL_SDC) $(SYNTH_LIBS))
-
-$(TRIAL_DIR)/before/dpd_bin_accumulator.v: $(TRIAL_DIR)/inputs.sha256
-	rm -rf $(@D) && mkdir -p $(@D)
-	gatesyn tools/synth.tcl $(@D) dpd_bin_accumulator $(TRIAL_SDC) $(TRIAL_RTL) rtl/dpd_bin_accumulator.sv \
-	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
-
-$(TRIAL_DIR)/after/dpd_bin_accumulator.v: $(TRIAL_DIR)/inputs.sha256
-	rm -rf $(@D) $(TRIAL_DIR)/patched && mkdir -p $(@D) $(TRIAL_DIR)/patched/rtl
-	cp rtl/dpd_bin_accumulator.sv $(TRIAL_DIR)/patched/rtl/
-	patch -p1 --batch --forward -d $(TRIAL_DIR)/patched < eco/leakage_step.patch
-	gatesyn tools/synth.tcl $(@D) dpd_bin_accumulator $(TRIAL_SDC) $(TRIAL_RTL) $(TRIAL_DIR)/patched/rtl/dpd_bin_accumulator.sv \
-	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
-
-# The I component alone gives the cost of one step; the patched copy is cut back to a plain Q.
-$(TRIAL_DIR)/after_i/dpd_bin_accumulator.v: $(TRIAL_DIR)/after/dpd_bin_accumulator.v
-	rm -rf $(@D) && mkdir -p $(@D)
-	sed 's/^\( *assign leaked_q = \).*/\1gain_q;/' $(TRIAL_DIR)/patched/rtl/dpd_bin_accumulator.sv > $(@D)/dpd_bin_accumulator.sv
-	@test "$$(grep -c 'assign leaked_q = gain_q;' $(@D)/dpd_bin_accumulator.sv)" = 1 \
-	  || { echo "synth-trial: no leakage step on Q to cut"; exit 1; }
-	gatesyn tools/synth.tcl $(@D) dpd_bin_accumulator $(TRIAL_SDC) $(TRIAL_RTL) $(@D)/dpd_bin_accumulator.sv \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
