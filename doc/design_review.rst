@@ -159,6 +159,53 @@ table at the end.
      - The flag is read only through a two-flop pclk synchronizer.
      - sign-off crossings check; bench run ``reset_phase``
 
+Review of the functional ECO plan
+---------------------------------
+
+These findings concern the plan of the leakage step and its first RTL
+patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E2
+     - The first patch reached no register. ``leakage_enable`` was driven
+       by nothing, CTRL[8] had no flip-flop and read 0, and the model
+       masked the bit too, so the bench passed. An undriven input reads 0
+       in an equivalence proof, so the proof would have shown the base
+       function.
+     - high
+     - One CTRL[8] flip-flop in the CTRL group, reset to 0 and read back
+       at bit 8, wired through the top, both bands and all four taps to
+       the accumulators. The model and the cases follow it.
+     - bench run ``leakage`` with the bit set, cleared and toggled in
+       mid-traffic; ``make eco-bench-fault`` (flip-flop held at 0, taps
+       given 0); equivalence proof of the ECO netlist against the patched
+       RTL
+   * - E5
+     - CTRL[8] acts at the recurrence, against the rule that enables act
+       at pipeline entry. A model written from that rule steps the updates
+       that enter after the write, while the RTL steps those whose edge 4
+       follows it, so the two differ by one LSB in up to twelve table
+       words (three updates in flight in each of four tables).
+     - medium
+     - One flip-flop, read at the recurrence. The exception is stated in
+       the specification and the register table, and the model reads the
+       bit at edge 4 as the RTL does.
+     - bench run ``leakage``, which sets and clears the bit in
+       mid-traffic with 0 to 21 cycles between the writes
+
+On the patched RTL, E2 and E5 pass in the sign-off function checks of the
+second revision (bench, coverage and mutants, see the verification plan).
+The equivalence proof and the gate-level runs of the ECO netlist belong to
+the layout ECO and are not part of those runs.
+
 State
 -----
 
@@ -196,4 +243,5 @@ whole sign-off run recorded in ``runs/signoff.csv``.
      - closed: the crossing bound holds in ``func`` and sign-off timing
        passes in both modes
    * - R12
-     - settled in the specification; the ECO's cases are not written yet
+     - pass on the patched RTL: the bench run ``leakage`` pulls tap 1
+       toward (1.0, 0) and matches the model

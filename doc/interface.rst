@@ -4,6 +4,11 @@ Dhulera-DPD interface specification
 This is what is seen at the ports and registers of ``dhulera_dpd``. The
 behaviour behind them is in the Dhulera-DPD specification.
 
+The block comes in two revisions with the same ports. The second adds the
+leakage step and its control bit ``LEAKAGE_EN`` (``CTRL[8]``). While that
+bit is clear, the second revision is seen exactly as the first, apart from
+the bit itself, which reads back as written.
+
 Ports
 -----
 
@@ -169,7 +174,8 @@ Where requests meet
      - outcome
    * - Updates of the same bin in flight (distance 1 to 3 cycles, one tap)
      - Each update sees every earlier one: the tables equal sample-by-sample
-       LMS exactly.
+       LMS exactly. With ``LEAKAGE_EN`` set, the word forwarded to the next
+       update is the stepped one.
    * - Tap 0 and tap 1 of one band update the same bin in one cycle
      - Independent: each tap has its own tables.
    * - An actuator read and a gain write of one bin, read captured at the
@@ -221,6 +227,22 @@ Where requests meet
      - ACT_EN applies to samples captured at e + 1 and later; LRN_EN and
        LO_EN to updates whose edge 1 is e + 1 or later. Work in flight
        completes with the enables it entered with.
+   * - A CTRL write of ``LEAKAGE_EN`` at edge e (second revision)
+     - Applies to every update whose edge 4 is e + 1 or later, including
+       updates that entered before the write. Updates whose edge 4 is e or
+       earlier keep the old value.
+   * - A gain update at or beyond a saturation bound with ``LEAKAGE_EN``
+       set
+     - The word is written as 0x7FFE for 0x7FFF and 0x8001 for 0x8000, in I
+       and Q. GAIN_SATS counts the saturated sum as before.
+   * - A TABLE_DATA access while ``LEAKAGE_EN`` is set
+     - As with the bit clear: a write stores its word unchanged in both
+       copies, a read returns the stored word, and the refusal rule holds.
+   * - ``rst_n`` while ``LEAKAGE_EN`` is set
+     - ``LEAKAGE_EN`` reads 0 after the reset. Updates that still land
+       (recurrence edge at or before s + 1) are stepped.
+   * - ``presetn`` while ``LEAKAGE_EN`` is set
+     - ``LEAKAGE_EN`` stays set, and the learner keeps stepping.
    * - A STEP write at edge e
      - TAP0_STEP and TAP1_STEP apply to updates whose edge 3 is e + 1 or
        later, LO_STEP to canceller updates whose edge 2 is e + 1 or later.

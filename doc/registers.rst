@@ -25,8 +25,10 @@ registers stand at ``0x100 * (B + 1)`` plus the offset.
      - CTRL
      - RW
      - [0] ACT_EN0, [1] LRN_EN0, [2] LO_EN0, [4] ACT_EN1, [5] LRN_EN1,
-       [6] LO_EN1; [8] reserved for the leakage step, reads 0; other bits
-       read 0
+       [6] LO_EN1, [8] LEAKAGE_EN (second revision, reads 0 in the
+       first). Unlike the other enables, which act at pipeline entry,
+       LEAKAGE_EN acts at the recurrence, so a write that takes effect at
+       edge e applies to every update whose edge 4 is e + 1 or later
      - 0x00000000
    * - 0x00C
      - STATUS

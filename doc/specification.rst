@@ -195,7 +195,8 @@ An update needs a valid observation and a set flag on the aligned entry.
 The update valid of the taps is that condition and the band's learner
 enable, and the canceller's is that condition and the LO enable, both sampled
 at edge 1. This is the only place where the enables act, and a disabled
-learner drains in at most five cycles.
+learner drains in at most five cycles. The leakage bit of the second
+revision is the one exception (see Leakage step).
 
 Tap 0 trains on the aligned sample ``u = x[n]`` at bin ``b[n]``; tap 1 on
 the predecessor ``u = x[n-1]`` at its bin ``b[n-1]``, with ``u = 0`` where
@@ -290,6 +291,82 @@ On each valid canceller update, per component,
 with ``e`` the clipped error, ``LO_STEP`` 0 to 15 and the dither of the
 canceller's generator. The offset is registered at edge 2 of the update and
 reset to zero by a reset of the clk domain.
+
+Leakage step
+------------
+
+The block is delivered in two revisions. The second adds a leakage step to
+the learner, and everything else is the same in both. While ``LEAKAGE_EN``
+(``CTRL[8]``) is set, every gain update also moves the stored gain one LSB
+toward its nominal value N, which is 0x4000 (1.0) for I and 0 for Q. In the
+first revision ``CTRL[8]`` reads 0 and ignores writes.
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The step acts on the saturated sum of the recurrence, per component:
+
+::
+
+   G = sat_16(G_old + delta)
+   G_new = G - 1    if G > N
+           G + 1    if G < N
+           G        if G = N
+
+``G_new`` is the word written to both copies, so the tables equal
+sample-by-sample LMS with leakage exactly. Since the step always points
+inward, it never wraps: at the saturation bounds 0x7FFF becomes 0x7FFE and
+0x8000 becomes 0x8001, in I and in Q alike, and a gain that sits at N stays
+there. The gain-saturation count is taken from ``G`` before the step.
+
+The step is applied to every valid tap update, tap 1 included when its
+regressor is zero and its delta therefore 0. The requirement gives one
+nominal for every stored gain, so the memory tap is also pulled toward
+(1.0, 0), although its identity value is 0. The LO offset has no step.
+Without a valid update nothing moves, so the bit has no effect while the
+band's learner is disabled and drained.
+
+The stepped word is what the recurrence registers at edge 4. Updates of the
+same bin that follow at distance 1, 2 and 3 take it from the forward select,
+and every later one from the learner copy, so each update sees all earlier
+steps.
+
+When the bit acts
+~~~~~~~~~~~~~~~~~
+
+``LEAKAGE_EN`` is not sampled with the update at edge 1 like the other
+enables. It is read by the recurrence, so it acts on every update whose
+write data is registered (edge 4 of the update) at an edge after the one at
+which the CTRL write lands in its register. A CTRL write performed at edge e
+thus applies to updates whose edge 4 is e + 1 or later, including the up to
+three updates per tap that had already passed edge 1. A model written from
+the pipeline-entry rule would differ by one LSB in those words, up to
+twelve over the four tables.
+
+Table access, readback and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A ``TABLE_DATA`` write stores its word unchanged in both copies, with the
+  bit set or not, and a read returns the stored word. The refusal rule is
+  unchanged, so a loaded word changes only with the next update of its bin.
+- ``CTRL`` reads back ``LEAKAGE_EN`` at bit 8.
+- A reset of the clk domain clears ``LEAKAGE_EN`` with the other settings.
+  An update whose recurrence edge is s + 1 or earlier still lands (see
+  Clocks and resets) and is stepped if the bit was set before edge s + 1.
+  After the reset the bit reads 0 and must be written again.
+- A reset of the APB side alone leaves ``LEAKAGE_EN`` as it is, and the
+  learner keeps stepping.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The step is the module ``dpd_leakage_step``, instantiated twice in each
+accumulator (``u_leakage_i`` with N = 0x4000 and ``u_leakage_q`` with
+N = 0), eight times in all, between the saturation and the write data
+register. ``LEAKAGE_EN`` is one flip-flop in the CTRL group of the register
+file, on the CTRL gated clock with asynchronous reset to 0, wired through
+the top, both bands and all four taps. The layout ECO maps the step module
+onto the spare groups beside the accumulators.
 
 Registers
 ---------
@@ -465,6 +542,12 @@ Sizes and margins
   of cells and macros over the core, the core is about 2.85 mm2, about
   2,390 x 1,195 um. The floorplan script derives the outline from the
   synthesized cell area.
+- Cell count: the requirements estimate about 32,000 cells. Synthesis
+  settings alone move the count by about half, so the specification's
+  ceiling for synthesis is twice the estimate, 64,000 cells (the limit
+  ``cells``), and sign-off bounds the synthesized count at 1.5 times that.
+  At ERROR_WIDTH 6 the first synthesis gave 35,751 logic cells, 37,407 in
+  all.
 - Three macros with their gaps take about 2,160 um of the core width, so the
   west strip is what remains, never less than 150 um.
 - Four macro rows take 548 um of the core height, which leaves two channels
@@ -486,12 +569,10 @@ Sizes and margins
 Functional ECO provision
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO's leakage step moves each stored gain one LSB toward nominal
-(1.0, 0) on each update while its control bit is set. ``CTRL[8]`` is
-reserved for that bit. The requirement gives one nominal for every stored
-gain, so the memory tap is also pulled toward (1.0, 0), although its identity
-value is 0. A group of spare gates, sized from a trial synthesis of the
-patched recurrence, stands beside each accumulator.
+The leakage step of the second revision (see Leakage step) is added by a
+functional ECO on the routed base. A group of spare gates, sized from a
+trial synthesis of the patched recurrence, stands beside each accumulator,
+and the recurrence keeps at least 2.5 ns of slack for the step.
 
 RTL freeze
 ~~~~~~~~~~

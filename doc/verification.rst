@@ -175,3 +175,94 @@ The workload run prints, from port activity alone:
      - largest distance from a marker observation to the first output that
        it changes, less the three-cycle tail from the multiply stage to the
        output port
+
+Second revision
+---------------
+
+The leakage step changes no base file. Its RTL, model and bench changes are
+patches in ``eco/``, which ``make eco-src`` applies to a copy of ``rtl/``,
+``tb/``, ``model/`` and ``tests/`` in ``build/eco/src/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - content
+   * - ``eco/leakage_step.patch``
+     - the new module ``dpd_leakage_step``, the CTRL[8] flip-flop and its
+       wiring to the four accumulators
+   * - ``eco/model.patch``
+     - the step in the model's recurrence, CTRL[8] in the register map, and
+       a model test of LMS with leakage against a plain sequential
+       computation
+   * - ``eco/tests.patch``
+     - the case ``leakage`` in the generator, and the bench reading its
+       cases from the copy
+
+``make eco-src`` runs the patched model's tests, regenerates all twelve
+cases with the patched generator and compares the eleven base cases with
+``tests/cases/``. They must be equal byte for byte, with one exception.
+The ``tables`` case writes all ones to CTRL and reads it back, so that
+read returns 0x177 in place of 0x77, and the comparison accepts a
+difference in that bit of the read data and in nothing else. The base
+cases therefore run with CTRL[8] clear everywhere else. The copy's
+``design.json`` names the copy's files relative to the project root, since
+the sign-off reads them from there, and adds the run ``+case=leakage``.
+The copy is rebuilt only when the content of its inputs changes.
+
+The run ``+case=leakage`` contains:
+
+- CTRL readback with the bit set, and table loads and readback of both
+  copies with the bit set, the actuator running and a refused load while
+  a learner is enabled;
+- closed-loop traffic with the bit set;
+- the bit set and cleared in mid-traffic with 0 to 21 cycles between the
+  writes, and together with LRN_EN and ACT_EN changes;
+- streams of repeated bins at distance 1, 2 and 3 with the bit set, with
+  random errors and with zero errors;
+- probe bins held by constant samples and zero errors, so that every update
+  is a pure step, loaded at nominal, one and two LSBs away and at both
+  saturation bounds in I and Q;
+- sums driven into saturation in both directions, with the bit cleared and
+  set again, and the bound words read back;
+- ``rst_n`` alone with the bit set (pulses of 1, 2 and 4 cycles), CTRL read
+  back after each, and ``presetn`` alone with the bit set (1 and 3 pclk
+  cycles).
+
+The bench checks every output of this run at the 8-cycle latency as in
+every other run. The FIGURE lines come from the ``workload`` run, which
+has the bit clear, since with the bit set every update moves a gain and the
+marker observations would no longer be the only output change.
+
+Two make targets show the checks failing on a bad input:
+
+- ``make eco-cases-fault`` regenerates ``settings`` and ``bypass_learn``
+  with CTRL[8] forced into every CTRL write, and the comparison rejects
+  them.
+- ``make eco-bench-fault`` builds two broken copies, one with the CTRL[8]
+  flip-flop loaded with 0 and one with both bands' taps given 0 in place
+  of the bit, and the ``leakage`` run fails on both.
+
+The sign-off function checks run on the copy with
+``signoff run signoff/dhulera_dpd_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/eco_function/run``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 12 of 12 runs pass; samples and updates per cycle 1.0, latency 8,
+       update latency 6
+   * - coverage
+     - lines 98.0% (449 of 458), branches 97.0% (197 of 203); the lines
+       and branches that the patch adds are all covered, and the 9 lines
+       and 6 branches left are the base's
+   * - mutants
+     - 30 of 30 caught (2 proved equivalent), control 19 of 20 (1 proved
+       equivalent)
+
+The one surviving control mutant is the base's own: a sample-pipeline valid
+in ``dpd_band.sv`` that loses its reset (see the README). The gate-level
+runs on the ECO netlist and its equivalence proof are not part of these
+checks.
