@@ -78,6 +78,8 @@ SPARE_CELLS = sg13g2_nand2_1:43 sg13g2_nor2_1:35 sg13g2_a21oi_1:35 sg13g2_xnor2_
               sg13g2_or4_1:1 sg13g2_or3_1:1 sg13g2_buf_1:1
 SPARE_NEAR  = u_band0*u_tap0*u_acc* u_band0*u_tap1*u_acc* u_band1*u_tap0*u_acc* u_band1*u_tap1*u_acc*
 SPARE_BITS  = write_data*
+SPARE_WORDS = 2
+SPARE_DENSITY = 0.5
 
 # DETAILED PLACEMENT AND TIMING
 PLACE_REPAIR_OPTIONS = -skip_pin_swap

@@ -15,18 +15,27 @@ proc place_near {inst x y} {
 }
 
 # SPARE GATES
-# Each group stands beside the gain register of its accumulator, in bit
-# order: the cells are dealt out by type over the register's bits, so every
-# bit has a slice of mixed spares next to its flip-flop, where the ECO's
-# step on that bit goes. A group in a square of its own put the step's
-# gates up to 70 um apart and cost the recurrence about 1 ns. Inputs are
-# tied low and every cell is kept from repair; legalization finds the
-# spares their final sites.
+# Each accumulator's gain register holds SPARE_WORDS words (I and Q), and
+# each word gets half of the group as a compact cluster at the middle of its
+# flip-flops, since the ECO's step on a word is one block of logic from the
+# word's gain to its register. The types are interleaved so that every type
+# is at hand in every part of the cluster. The cluster is laid out at
+# SPARE_DENSITY of its square, so that the cells it pushes aside stay near.
+# Inputs are tied low and every cell is kept from repair.
 set cells {}
+set counts {}
 foreach item $::env(SPARE_CELLS) {
   lassign [split $item :] cell count
-  for {set k 0} {$k < $count} {incr k} {
+  dict set counts $cell $count
+}
+while {[dict size $counts] > 0} {
+  dict for {cell count} $counts {
     lappend cells $cell
+    if {$count > 1} {
+      dict set counts $cell [expr {$count - 1}]
+    } else {
+      dict unset counts $cell
+    }
   }
 }
 
@@ -37,6 +46,8 @@ proc bit_index {name} {
   return $bit
 }
 
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set words $::env(SPARE_WORDS)
 set spare_count 0
 set group_index 0
 foreach pattern $::env(SPARE_NEAR) {
@@ -46,29 +57,50 @@ foreach pattern $::env(SPARE_NEAR) {
       lappend flops [list [bit_index [$inst getName]] $inst]
     }
   }
-  if {[llength $flops] == 0} {
-    error "no placed register bits match $pattern$::env(SPARE_BITS)"
-  }
   set flops [lsort -integer -index 0 $flops]
-  set slices [llength $flops]
+  if {[llength $flops] == 0 || [llength $flops] % $words != 0} {
+    error "[llength $flops] register bits match $pattern$::env(SPARE_BITS), not a multiple of $words words"
+  }
+  set width [expr {[llength $flops] / $words}]
   set inputs {}
   set spares {}
   set index 0
-  set step [dbu 2.4]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  foreach cell $cells {
-    set spare [odb::dbInst_create $block [find_master $cell] "spare_${group_index}_$index"]
-    lassign [center [lindex [lindex $flops [expr {$index % $slices}]] 1]] x y
-    set place [expr {$index / $slices}]
-    set side [expr {$place % 2 ? 1 : -1}]
-    place_near $spare [expr {$x + $side * (($place / 2) + 1) * $step}] [expr {$y + $side * $row_height}]
-    lappend spares $spare
-    foreach iterm [$spare getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
+  for {set word 0} {$word < $words} {incr word} {
+    set sum_x 0
+    set sum_y 0
+    foreach item [lrange $flops [expr {$word * $width}] [expr {($word + 1) * $width - 1}]] {
+      lassign [center [lindex $item 1]] x y
+      incr sum_x $x
+      incr sum_y $y
     }
-    incr index
+    set middle_x [expr {$sum_x / $width}]
+    set middle_y [expr {$sum_y / $width}]
+    set share [lrange $cells [expr {$word * [llength $cells] / $words}] [expr {($word + 1) * [llength $cells] / $words - 1}]]
+    set area 0
+    foreach cell $share {
+      set master [find_master $cell]
+      incr area [expr {[$master getWidth] * [$master getHeight]}]
+    }
+    set rows [expr {max(1, round(sqrt($area / $::env(SPARE_DENSITY)) / $row_height))}]
+    set per_row [expr {int(ceil([llength $share] / double($rows)))}]
+    set pitch [expr {$area / $::env(SPARE_DENSITY) / ($rows * $row_height) / $per_row}]
+    set place 0
+    foreach cell $share {
+      set spare [odb::dbInst_create $block [find_master $cell] "spare_${group_index}_$index"]
+      set x [expr {round($middle_x + (($place % $per_row) - ($per_row - 1) / 2.0) * $pitch)}]
+      set y [expr {round($middle_y + (($place / $per_row) - ($rows - 1) / 2.0) * $row_height)}]
+      place_near $spare $x $y
+      lappend spares $spare
+      foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      incr index
+      incr place
+    }
+    puts [format "spare group %d word %d: %d cells in %d rows around %.1f %.1f" $group_index $word \
+            [llength $share] $rows [microns $middle_x] [microns $middle_y]]
   }
   set tie_index 0
   foreach group [tie_groups $inputs] {
@@ -80,8 +112,7 @@ foreach pattern $::env(SPARE_NEAR) {
   foreach inst $spares {
     $inst setDoNotTouch 1
   }
-  puts [format "spare group %d near %s: %d cells in %d slices and %d tie cells" \
-          $group_index $pattern [llength $cells] $slices $tie_index]
+  puts [format "spare group %d near %s: %d cells and %d tie cells" $group_index $pattern [llength $cells] $tie_index]
   incr spare_count [llength $cells]
   incr group_index
 }

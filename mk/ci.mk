@@ -2,11 +2,11 @@
 # The test command of the README. Each step stops the run on failure.
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function check-supplies
+.PHONY: ci ci-function ci-eco-function check-supplies
 
 # The hand-off steps build the layout to GDS first and then write and check
 # the hand-off views, once on the real folder and once on a broken copy.
-CI_STEPS := ci-function unit flow-place check-floorplan check-floorplan-fault check-supplies equivalence early checks checks-placed \
+CI_STEPS := ci-function ci-eco-function unit flow-place check-floorplan check-floorplan-fault check-supplies equivalence early checks checks-placed \
             handoff check-handoff-fault
 
 ci: $(CI_STEPS)
@@ -14,6 +14,9 @@ ci: $(CI_STEPS)
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
+
+ci-eco-function: eco-src
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/eco_function
 
 check-supplies: $(BUILD)/flow/place/$(TOP).odb
 	python3 scripts/check_supplies.py --def $(BUILD)/flow/place/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
