@@ -152,7 +152,56 @@ stand in its rows. The kit's density rules, run on the block's GDS alone
 Every layer but GatPoly is under its minimum, so the chip's fill must cover
 the block's area, Activ and Metal1 to TopMetal2 included, keeping the kit's
 spacing to the block's shapes. The block's timing views and SPEF hold no
-fill; the chip's fill adds coupling that its own extraction must include.
+fill. The chip's fill adds capacitance that its own extraction must
+include.
+
+We filled a copy of the block's final layout to measure the margin that it
+leaves for the chip's fill. Metal1 to Metal5 and TopMetal1 were filled to
+44.8%, 37.6%, 39.1%, 44.0%, 46.7% and 39.8%, above every minimum of the kit,
+with no window marker. The fill was extracted as grounded metal, which
+added 14.6% to the capacitance of the block's nets. The slack changed as
+follows (``runs/fill.rst``), against the slack of the recorded sign-off
+run without fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - mode, corner
+     - change with fill
+     - slack without fill
+   * - setup
+     - func, slow
+     - -0.22 ns
+     - 0.539 ns
+   * - setup, gain recurrence
+     - func, slow
+     - -0.23 ns
+     - 2.82 ns (layout check)
+   * - hold
+     - func, fast
+     - -0.01 ns
+     - 0.106 ns
+   * - hold
+     - shift, fast
+     - -0.06 ns
+     - 0.063 ns
+
+- With fill, setup keeps about 0.3 ns, and the gain recurrence about
+  2.6 ns, still above the 2.5 ns that the functional ECO needs.
+- Shift hold at the fast corner keeps almost nothing. The fill slows the
+  clk tree more than the pclk tree, and in shift both clocks come from one
+  tester edge, so the crossing from the APB bridge's held write data
+  (``u_bridge.hold_wdata``) into the register file's table write data
+  (``u_regs.tbl_wdata``) is the first to fail.
+- The chip must time the block in shift at the fast corner with its own
+  fill extracted. Where that crossing fails, the block must be delivered
+  again with a larger shift hold margin.
+
+These changes come from the flow's extraction with the fill grounded.
+Floating fill is expected to add less capacitance. Sign-off's extraction counts
+capacitance 12% higher, so the changes there would be about that much
+larger.
 
 Hand-off views
 --------------
