@@ -162,8 +162,8 @@ table at the end.
 Review of the functional ECO plan
 ---------------------------------
 
-These findings concern the plan of the leakage step and its first RTL
-patch.
+These findings concern the plan of the leakage step, its first RTL patch,
+the trial synthesis and the spare groups of the routed base.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +174,22 @@ patch.
      - severity
      - fix
      - covered by
+   * - E1
+     - The recurrence slack kept for the ECO may not cover the step
+       appended behind the add. The step needs a compare of up to 15 bits,
+       a carry and an XOR, about 2.4 ns of drive-1 gates at the slow
+       corner before wire, and the spares stood in type order in one
+       square per accumulator, so a chain hopped up to 70 um.
+     - high
+     - The step was mapped onto the spares by the ECO's own method on the
+       routed base and timed. In type order it missed the recurrence by
+       1.37 ns; dealt out in bit order over the 120 um of each word's
+       register it still missed by 1.73 ns. The spares now stand as one
+       compact cluster per gain word at the middle of its flip-flops,
+       types interleaved, and the slack kept for the ECO is set from the
+       routed step (specification, "Functional ECO provision").
+     - the ECO trial and the routed ECO, recurrence slack before and after
+       (``runs/base_closure.rst``, ``runs/eco.rst``)
    * - E2
      - The first patch reached no register. ``leakage_enable`` was driven
        by nothing, CTRL[8] had no flip-flop and read 0, and the model
@@ -188,6 +204,25 @@ patch.
        mid-traffic; ``make eco-bench-fault`` (flip-flop held at 0, taps
        given 0); equivalence proof of the ECO netlist against the patched
        RTL
+   * - E3
+     - Routing the ECO moves the frozen clock tree unseen. The router
+       moves neighbours and clock trunks even where their wires are fixed
+       or dont_touch, and the frozen clock tree is compared by its cells,
+       places and sinks, not by its wires.
+     - medium
+     - The ECO's nets are routed in a scratch session in which every
+       clock net is special wiring, and the routed nets are spliced into
+       the patched layout.
+     - own check that every clock net's shapes equal the base's, seen to
+       fail on a moved clock wire; clock report of both revisions
+   * - E4
+     - The ECO's budgets stood in no sign-off bound, so an ECO that copied
+       the resynthesized fan-in cones (over 2,000 cells) would still pass.
+     - medium
+     - The ECO's sign-off configuration holds goals on ``cells_added``
+       (at most 300) and ``cells_moved`` (at most 1% of the base's
+       instances, as a number) and the frozen table.
+     - the sign-off run of the second revision
    * - E5
      - CTRL[8] acts at the recurrence, against the rule that enables act
        at pipeline entry. A model written from that rule steps the updates

@@ -20,6 +20,9 @@ reason = "the leakage step is a functional ECO on the routed base: macros, pins,
 figure = "cells_added"
 max = 300
 
+# One percent of the base's instances as sign-off counts them: the 46,708
+# cells with signal pins. The DEF's 140,858 components include 94,150 fill
+# cells, which the figure leaves out.
 [[goal]]
 figure = "cells_moved"
-max = 1409
+max = 467
