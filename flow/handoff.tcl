@@ -13,7 +13,7 @@ set step $::env(HANDOFF_STEP)
 set out $::env(HANDOFF_OUT)
 set work $::env(HANDOFF_WORK)
 file mkdir $out $work
-set final [file join $::env(FLOW_OUT) final]
+set final $::env(HANDOFF_FROM)
 
 set corner [expr {$step eq "model" ? $::env(HANDOFF_CORNER) : [lindex $::env(ROUTE_CORNERS) 0]}]
 foreach lib $::env([string toupper $corner]_LIBS) {

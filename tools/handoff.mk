@@ -14,11 +14,15 @@ LAYPNR    ?= laypnr
 PYTHON    ?= python3
 PIN_ORDER ?= flow/pin_order.tsv
 
-HANDOFF_OUT     ?= $(BUILD)/handoff
-HANDOFF_WORK    ?= $(BUILD)/handoff_work
+# Both revisions are handed off: the base from the flow's final stage and
+# the functional ECO from its own final stage, each into a folder of its own.
+HANDOFF_ROOT    := $(BUILD)/handoff
+HANDOFF_OUT     ?= $(HANDOFF_ROOT)/base
+HANDOFF_WORK    ?= $(BUILD)/handoff_work/base
+HANDOFF_FROM    ?= $(FLOW_OUT)/final
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_FINAL   := $(FLOW_OUT)/final/$(TOP).odb $(FLOW_OUT)/final/$(TOP).spef
-HANDOFF_RUN      = FUNC_SDC=$(SDC) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) \
+HANDOFF_FINAL   := $(HANDOFF_FROM)/$(TOP).odb $(HANDOFF_FROM)/$(TOP).spef
+HANDOFF_RUN      = FUNC_SDC=$(SDC) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_FROM=$(HANDOFF_FROM) \
                    $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
 
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(corner).lib) \
@@ -26,9 +30,15 @@ HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(cor
                  $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef $(HANDOFF_OUT)/$(TOP).def \
                  $(HANDOFF_OUT)/$(TOP)_pin_order.tsv
 
-.PHONY: handoff check-handoff check-handoff-fault
+.PHONY: handoff handoff-views check-handoff check-handoff-fault
 
-handoff: $(HANDOFF_VIEWS)
+handoff: flow-final leakage-layout leakage-gds
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(BUILD)/eco/final \
+	  HANDOFF_OUT=$(HANDOFF_ROOT)/eco HANDOFF_WORK=$(BUILD)/handoff_work/eco
+
+handoff-views: $(HANDOFF_VIEWS)
+	@echo "hand-off views of $(HANDOFF_FROM) in $(HANDOFF_OUT)"
 	@$(MAKE) --no-print-directory check-handoff
 
 $(HANDOFF_OUT)/$(TOP)_%.lib: flow/handoff.tcl $(SDC) $(HANDOFF_FINAL)
@@ -52,7 +62,7 @@ $(HANDOFF_OUT)/$(TOP)_func.sdc $(HANDOFF_OUT)/$(TOP)_shift.sdc: $(HANDOFF_OUT)/$
 	  > /dev/null 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "handoff: $@ not written"; exit 1; }
 
-$(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef $(HANDOFF_OUT)/$(TOP).def: $(HANDOFF_OUT)/%: $(FLOW_OUT)/final/%
+$(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef $(HANDOFF_OUT)/$(TOP).def: $(HANDOFF_OUT)/%: $(HANDOFF_FROM)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -60,13 +70,13 @@ $(HANDOFF_OUT)/$(TOP)_pin_order.tsv: $(PIN_ORDER)
 	@mkdir -p $(@D)
 	cp $< $@
 
-HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --def $(FLOW_OUT)/final/$(TOP).def \
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --def $(HANDOFF_FROM)/$(TOP).def \
                 --corners $(HANDOFF_CORNERS) --clocks clk pclk --pin-order $(PIN_ORDER)
 
 check-handoff:
 	@$(HANDOFF_CHECK) --folder $(HANDOFF_OUT)
 
-# Two copies of the folder must fail: one whose LEF has lost the pin
+# Two copies of the base folder must fail: one whose LEF has lost the pin
 # scan_en, and one whose LEF has in0_i[0] and in0_i[1] swapped.
 HANDOFF_FAULT := $(BUILD)/handoff_fault
 
