@@ -25,3 +25,21 @@ signoff-eco-scripts: leakage-equivalence leakage-clock-report leakage-clock-wire
 .PHONY: power-sources
 power-sources: flow-final
 	python3 scripts/power_sources.py --def $(BUILD)/flow/final/$(TOP).def --out signoff/$(TOP).power.toml
+
+# SIGN-OFF EXCERPTS FOR THE HAND-OFF
+# Each revision's hand-off folder gets its sign-off report and a summary of
+# its verdict, checks and figures. Without a sign-off run this fails.
+.PHONY: handoff-reports
+handoff-reports:
+	@for level in base:$(SIGNOFF_OUT) eco:$(SIGNOFF_ECO_OUT); do \
+	  folder=$(BUILD)/handoff/$${level%%:*}; report=$${level#*:}/report.json; \
+	  test -s $$report || { echo "handoff-reports: no $$report"; exit 1; }; \
+	  test -d $$folder || { echo "handoff-reports: no $$folder, run make handoff first"; exit 1; }; \
+	  cp $$report $$folder/signoff_report.json; \
+	  python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	    print("name", r["name"]); print("verdict", r["verdict"]); \
+	    [print("check", name, check["status"]) for name, check in r["checks"].items()]; \
+	    [print("figure", name, value) for name, value in r["figures"].items()]' \
+	    $$report > $$folder/signoff_summary.txt || exit 1; \
+	  echo "handoff-reports: $$folder/signoff_summary.txt ($$(sed -n 2p $$folder/signoff_summary.txt))"; \
+	done
