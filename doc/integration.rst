@@ -31,8 +31,8 @@ follows.
      - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``,
        ``scan_en``, and ``scan_in``, ``scan_out`` spread along the south edge
 
-The exact pin positions are in the LEF abstract of the hand-off views
-(below).
+The exact pin positions are in the pin order and the LEF abstract of the
+hand-off views (below).
 
 Routing and power
 -----------------
@@ -91,15 +91,52 @@ Sample timing
   port to the observation port.
 - An observation reaches the gain in use 6 cycles after it is captured.
 
-Functional ECO revision
------------------------
+Revisions
+---------
 
-The ECO revision adds a leakage step: with ``CTRL[8]`` set, each update also
-moves the stored gain one LSB toward nominal (1.0, 0). The requirement gives
-one nominal for every stored gain, so the memory tap (tap 1) is pulled
-toward (1.0, 0) as well, although its identity value is 0. Software that
-uses the leakage step on the memory tap must take this into account. The
-base revision ignores ``CTRL[8]``, which reads 0.
+The block comes in two revisions with the same ports, pins and pin order,
+outline, macros, grid and clock tree. The second adds the leakage step by
+a functional ECO on the routed base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - second revision
+   * - ``CTRL[8]``
+     - reads 0, writes ignored
+     - ``LEAKAGE_EN``, reset to 0 by the clk-domain reset
+   * - gain update
+     - saturated sum
+     - saturated sum moved one LSB toward (1.0, 0) while ``LEAKAGE_EN``
+       is set
+   * - cells
+     - spare gates tied off beside each accumulator
+     - 397 spares take the step, 201 cells added (step, read-back, the
+       ``CTRL[8]`` flip-flop and its enable buffers)
+   * - clock tree
+     - 
+     - the ``CTRL[8]`` flip-flop joins the leaf of the CTRL clock gate;
+       every other clock wire is the base's
+   * - scan
+     - eight chains of 576 and 577 flip-flops
+     - the ``CTRL[8]`` flip-flop sits in chain 4 after
+       ``u_regs.table_addr[10]``
+
+Software enables the step by setting ``CTRL[8]`` with a CTRL write that
+keeps the other enables as they are. The bit acts on every update whose
+write data is registered after the write lands, including up to three
+updates per tap already in flight. Table load and readback work as in the
+base revision. Note that the requirement gives one nominal for every stored
+gain, so the memory tap (tap 1) is pulled toward (1.0, 0) as well, although
+its identity value is 0 (review finding R12). Software that uses the step
+on a band whose memory tap should stay near 0 must allow for this pull of
+one LSB per update of a bin.
+
+The second revision's recurrence keeps little slack (0.021 ns in its
+sign-off's slack check). Its own sign-off run, with the same limits and its
+frozen table against the base, is recorded beside the base's.
 
 Scan
 ----
@@ -112,8 +149,9 @@ Fill and density
 ----------------
 
 The block is handed off without metal or active fill; only filler cells
-stand in its rows. The kit's density rules, run on the block's GDS alone
-(final layout of the recorded sign-off run, 6 minutes), give:
+stand in its rows. The kit's density rules, run on the base revision's GDS
+alone, give the following. Activ and GatPoly were read on the layout of the
+RTL freeze, the metals on the final base.
 
 .. list-table::
    :header-rows: 1
@@ -128,22 +166,22 @@ stand in its rows. The kit's density rules, run on the block's GDS alone
      - 22.11%
      - at least 15%
    * - Metal1
-     - 26.45%
+     - 26.25%
      - 35% to 60%
    * - Metal2
-     - 16.89%
+     - 16.74%
      - 35% to 60%
    * - Metal3
-     - 21.22%
+     - 20.85%
      - 35% to 60%
    * - Metal4
-     - 18.57%
+     - 18.40%
      - 35% to 60%
    * - Metal5
-     - 11.92%
+     - 11.40%
      - 35% to 60%
    * - TopMetal1
-     - 6.44%
+     - 6.37%
      - 25% to 70%
    * - TopMetal2
      - 0%
@@ -155,59 +193,60 @@ spacing to the block's shapes. The block's timing views and SPEF hold no
 fill. The chip's fill adds capacitance that its own extraction must
 include.
 
-We filled a copy of the block's final layout to measure the margin that it
-leaves for the chip's fill. Metal1 to Metal5 and TopMetal1 were filled to
-44.8%, 37.6%, 39.1%, 44.0%, 46.7% and 39.8%, above every minimum of the kit,
-with no window marker. The fill was extracted as grounded metal, which
-added 14.6% to the capacitance of the block's nets. The slack changed as
-follows (``runs/fill.rst``), against the slack of the recorded sign-off
-run without fill:
+We filled a copy of the final base layout to measure the margin that it
+leaves for the chip's fill (``make fill-trial``, ``runs/fill.rst``).
+Metal1 to Metal5 and TopMetal1 were filled to 44.1%, 37.0%, 38.9%, 43.4%,
+47.1% and 39.4%, above every minimum of the kit, with no window marker. The
+fill was extracted as grounded metal, which added 14.6% to the capacitance
+of the block's nets. By the flow's extraction:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - mode, corner
-     - change with fill
-     - slack without fill
+     - without fill
+     - with fill
    * - setup
      - func, slow
-     - -0.22 ns
-     - 0.539 ns
-   * - setup, gain recurrence
+     - 0.572 ns
+     - 0.420 ns
+   * - gain recurrence
      - func, slow
-     - -0.23 ns
-     - 2.82 ns (layout check)
+     - 2.778 ns
+     - 2.622 ns
    * - hold
      - func, fast
-     - -0.01 ns
-     - 0.106 ns
+     - 0.114 ns
+     - 0.094 ns
    * - hold
      - shift, fast
-     - -0.06 ns
-     - 0.063 ns
+     - 0.114 ns
+     - 0.074 ns
 
-- With fill, setup keeps about 0.3 ns, and the gain recurrence about
-  2.6 ns, still above the 2.5 ns that the functional ECO needs.
-- Shift hold at the fast corner keeps almost nothing. The fill slows the
-  clk tree more than the pclk tree, and in shift both clocks come from one
-  tester edge, so the crossing from the APB bridge's held write data
-  (``u_bridge.hold_wdata``) into the register file's table write data
-  (``u_regs.tbl_wdata``) is the first to fail.
-- The chip must time the block in shift at the fast corner with its own
-  fill extracted. Where that crossing fails, the block must be delivered
-  again with a larger shift hold margin.
+- The base revision keeps positive slack with fill in both modes. The fill
+  slows the clk tree more than the pclk tree, and in shift both clocks come
+  from one tester edge, so the crossing from the APB bridge's held write
+  data (``u_bridge.hold_wdata``) into the register file's table write data
+  (``u_regs.tbl_wdata``) loses the most hold.
+- The second revision's recurrence keeps only 0.084 ns by the same
+  extraction, against about 0.16 ns that the fill takes from it. With the
+  chip's fill over the accumulators it is expected to miss. The fill trial
+  was not run on the second revision; until it is, the chip should keep
+  its fill out of the four spare clusters and their gain registers, or time
+  the second revision with its own fill extracted.
 
 These changes come from the flow's extraction with the fill grounded.
-Floating fill is expected to add less capacitance. Sign-off's extraction counts
-capacitance 12% higher, so the changes there would be about that much
-larger.
+Floating fill is expected to add less capacitance. Sign-off's extraction
+counts capacitance 12% higher, so the changes there would be about that
+much larger.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into
-``build/handoff/`` and checks the folder as a whole:
+``make handoff`` writes the views of each revision into a folder of its
+own, ``build/handoff/base`` and ``build/handoff/eco``, and checks each
+folder as a whole against its own final DEF and the pin order:
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +256,7 @@ Hand-off views
    * - ``dhulera_dpd.gds``
      - the layout, standard cells and SRAMs merged in
    * - ``dhulera_dpd.lef``
-     - the abstract: outline 2424.00 x 1224.72 um, every signal pin, the
+     - the abstract: outline 2446.08 x 1223.04 um, every signal pin, the
        VDD and VSS straps on TopMetal1, obstructions on the layers in use
    * - ``dhulera_dpd_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - the block as one Liberty cell at each corner, each written with only
@@ -231,11 +270,21 @@ Hand-off views
    * - ``dhulera_dpd_func.sdc``, ``dhulera_dpd_shift.sdc``
      - the constraints of both modes, with the port budgets worked out from
        the mean clock arrival of the built tree
+   * - ``dhulera_dpd_pin_order.tsv``
+     - the pin order: each pin's edge, its place along the edge from the
+       south or west end, and its layer; both revisions keep it
+   * - ``signoff_report.json``, ``signoff_summary.txt``
+     - the revision's sign-off report and a summary of its verdict, checks
+       and figures (``make handoff-reports`` after ``make signoff``)
 
 The Liberty models are written from the functional constraints without the
 driving cell on the inputs, so that no input arc holds a driver's delay;
-the chip's own drivers take its place. The check compares the LEF's size and
-pins, the ports of every model and netlist, and the clocks of both
-constraint files with the final DEF, and fails on any view that is missing
-or empty.
+the chip's own drivers take its place. The check compares the LEF's size,
+pins and pin places, the ports of every model and netlist, and the clocks
+of both constraint files with the final DEF, and fails on any view that is
+missing or empty.
 
+Not checked for the chip: the Liberty models against a flat timing run of
+the chip, the SRAMs' inside in DRC and LVS (they are black boxes there),
+fill, and the second revision's density and fill margin (the fill trial
+ran on the base only).

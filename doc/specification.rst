@@ -263,7 +263,8 @@ which makes its read data undefined. The forward select takes, by priority,
 the newest of k-1, k-2 and k-3 that is valid and has the same bin, else the
 read data. Its selects come from bin compares registered at edge 3, so the
 loop itself is a registered 4:1 select and a 16-bit saturating add, which
-must keep at least 2.5 ns of slack at the slow corner for the functional ECO.
+must keep the slack of the functional ECO's step at the slow corner (see
+Functional ECO provision).
 
 Write bypass into the actuator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,8 +561,8 @@ Sizes and margins
 - Macro read: clock to output is 5.32 ns at the slow corner, 5.6 ns with
   derate, so the read data register stands at the pins with nothing between.
   The macro clocks are taken about 0.4 ns ahead of the register leaves.
-- Recurrence: at least 2.5 ns of slack at the slow corner, kept for the
-  ECO's compare and one-LSB step (about 2.3 ns as a ripple after the add).
+- Recurrence: the slack kept for the ECO's compare and one-LSB step is set
+  from the routed step (see Functional ECO provision).
 - Power: all twenty macro ports run every cycle, about 82 mW at typical for
   the macros alone, about 110 mW in all. The grid is sized for that and the
   static drop is judged with feeds at the chip's TopMetal2 crossings.
@@ -570,9 +571,18 @@ Functional ECO provision
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The leakage step of the second revision (see Leakage step) is added by a
-functional ECO on the routed base. A group of spare gates, sized from a
+functional ECO on the routed base. A group of 260 spare gates, sized from a
 trial synthesis of the patched recurrence, stands beside each accumulator,
-and the recurrence keeps at least 2.5 ns of slack for the step.
+as one compact cluster for each gain word at the middle of that word's
+flip-flops.
+
+The routed step, mapped onto these spares, takes 2.69 ns of the recurrence
+at the slow corner: the recurrence slack is 2.778 ns on the base and
+0.084 ns on the second revision, by the flow's extraction, and the
+sign-off's slack check reads 0.021 ns there. The base must therefore keep
+at least 2.7 ns of recurrence slack for the step. The placement stage still
+holds it at 2.5 ns (``RECURRENCE_SLACK_MIN``), which the routed step showed
+to be about 0.2 ns short.
 
 RTL freeze
 ~~~~~~~~~~
@@ -580,5 +590,8 @@ RTL freeze
 The RTL is frozen at ERROR_WIDTH 6. Later RTL changes need a reason from a
 report, a review finding or a failing test. The 52% starting utilization of
 the first synthesis at that width (535,903 um2 of standard cells and the ten
-macros) gave a core of 2403.84 x 1202.04 um and a die of 2424.00 x
-1224.72 um, 2.969 mm2, in the placement run with database 4a69117390b2.
+macros) gave a core of 2403.84 x 1202.04 um. The die is exactly twice as wide
+as tall: 2446.08 x 1223.04 um, 2.992 mm2, with east and west margins of
+21.12 um and north and south margins of about 11 to 13 um, in the placement
+run with database 4d65952cc04d. The RTL freeze layout had equal margins and
+a die of 2424.00 x 1224.72 um, 1.979:1.

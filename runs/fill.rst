@@ -213,3 +213,53 @@ Not checked
 - Coupling is grounded in timing, so crosstalk delay was not looked at.
 - The shift hold miss with fill was not repaired. The base revision is
   unchanged.
+
+Final base
+----------
+
+``make fill-trial`` on the final base of the closure (commit 2392d62,
+placement database 4d65952cc04d, DEF sha256 7ea64d06...), by the flow's
+extraction. The fill adds 60.0 pF to 410.3 pF (14.6%). The densities reached
+are 44.14%, 37.04%, 38.85%, 43.44%, 47.06% and 39.43% on Metal1 to Metal5
+and TopMetal1, with no window marker.
+
+.. list-table:: Slack in ns, final base
+   :header-rows: 1
+
+   * - mode, corner
+     - figure
+     - without fill
+     - with fill
+     - change
+   * - func, slow
+     - setup WNS
+     - 0.572
+     - 0.420
+     - -0.152
+   * - func, slow
+     - recurrence
+     - 2.778
+     - 2.622
+     - -0.156
+   * - func, fast
+     - hold WNS
+     - 0.114
+     - 0.094
+     - -0.020
+   * - shift, slow
+     - setup WNS
+     - 18.428
+     - 18.383
+     - -0.045
+   * - shift, fast
+     - hold WNS
+     - 0.114
+     - 0.074
+     - -0.040
+
+Shift hold keeps 0.074 ns with fill on this base, since its shift hold
+repair ends further from zero than on the RTL freeze layout. The second
+revision was not filled. Its recurrence keeps 0.084 ns by the same
+extraction, less than the 0.156 ns that the fill takes from the base's,
+so the second revision is expected to miss the recurrence under the chip's
+fill over its accumulators.
