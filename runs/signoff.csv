@@ -3,16 +3,33 @@ dhulera_dpd,bench_latency_cycles,8
 dhulera_dpd,bench_samples_per_cycle,1
 dhulera_dpd,bench_update_latency_cycles,6
 dhulera_dpd,bench_updates_per_cycle,1
-dhulera_dpd,cell_area_um2,696534
-dhulera_dpd,core_area_um2,2.88951e+06
-dhulera_dpd,die_area_um2,2.96872e+06
+dhulera_dpd,cell_area_um2,697499
+dhulera_dpd,core_area_um2,2.88043e+06
+dhulera_dpd,die_area_um2,2.99165e+06
 dhulera_dpd,excepted_endpoints,570
 dhulera_dpd,exceptions,10
-dhulera_dpd,hold_slack_ns,0.063137
+dhulera_dpd,hold_slack_ns,0.130648
 dhulera_dpd,max_delays_ns,7.2727
 dhulera_dpd,period_ns,7.2727
-dhulera_dpd,power_mw,108.656
-dhulera_dpd,setup_slack_ns,0.538592
+dhulera_dpd,power_mw,109.326
+dhulera_dpd,setup_slack_ns,0.659425
 dhulera_dpd,synth_cells,37407
 dhulera_dpd,timed_endpoints,22898
-dhulera_dpd,wire_length_um,2.9469e+06
+dhulera_dpd,wire_length_um,2.8421e+06
+dhulera_dpd_eco,bench_latency_cycles,8
+dhulera_dpd_eco,bench_samples_per_cycle,1
+dhulera_dpd_eco,bench_update_latency_cycles,6
+dhulera_dpd_eco,bench_updates_per_cycle,1
+dhulera_dpd_eco,cell_area_um2,699455
+dhulera_dpd_eco,core_area_um2,2.88043e+06
+dhulera_dpd_eco,die_area_um2,2.99165e+06
+dhulera_dpd_eco,excepted_endpoints,572
+dhulera_dpd_eco,exceptions,10
+dhulera_dpd_eco,hold_slack_ns,0.130611
+dhulera_dpd_eco,max_delays_ns,7.2727
+dhulera_dpd_eco,period_ns,7.2727
+dhulera_dpd_eco,power_mw,109.469
+dhulera_dpd_eco,setup_slack_ns,0.020531
+dhulera_dpd_eco,synth_cells,38594
+dhulera_dpd_eco,timed_endpoints,22904
+dhulera_dpd_eco,wire_length_um,2.87599e+06
