@@ -128,3 +128,58 @@ reasoning.
      - 696,534
      - backend, signoff
 
+   * - 2:1 die, committed pin order, tree as at the RTL freeze
+     - GDS
+     - 0.429
+     - 0
+     - 0.103
+     - 0
+     - 0
+     - 
+     - base_closure
+   * - west-strip region removed, leaf clock ECO, spares in bit order;
+       sign-off FAIL on record only (commit 118a21f)
+     - sign-off
+     - 0.707 (sign-off)
+     - 0
+     - 0.135 (sign-off)
+     - 0
+     - 0
+     - 701,140
+     - base_closure
+   * - ECO on spares in type order, then in bit order
+     - ECO, GDS
+     - -1.367, -1.730 (recurrence)
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - eco
+   * - spares in one cluster per gain word, final base (commit 2392d62)
+     - GDS
+     - 0.554
+     - 0
+     - 0.138
+     - 0
+     - 0
+     - 
+     - base_closure
+   * - ECO on the final base, 201 cells added
+     - ECO, GDS
+     - 0.084 (recurrence)
+     - 0
+     - 0.137
+     - 0
+     - 0
+     - 
+     - eco
+   * - fill trial on the final base
+     - fill, extraction
+     - 0.420 with fill
+     - 0
+     - 0.074 with fill (shift fast)
+     - 
+     - 
+     - 
+     - fill

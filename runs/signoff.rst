@@ -189,3 +189,97 @@ standard cells and 2.95 m of wire. These are the figures in
 report at the slow corner, which reads 0.187 ns of register skew against
 0.15 ns; the typical (0.120 ns) and fast (0.093 ns) corners pass.
 
+
+Closing run of both revisions
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on a
+clean checkout of commit 112c804 rebuilt the base (placement database
+4d65952cc04d) and its functional ECO and took 48 minutes on 8 cores, 21 of
+them in the base's DRC. Both levels ended in a pass, and every own script
+passed on both layouts (floorplan, supplies, short checks, scan shift,
+recurrence, clock report; for the ECO its equivalence proof, clock wires,
+frozen grid and macros, recurrence, scan shift and clock report)::
+
+   SIGNOFF PASS dhulera_dpd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dhulera_dpd_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The clean checkout has no lock folder beside it, so ``lock`` had nothing to
+compare there; the release runs below compare it.
+
+Worst paths of each mode at its corner, base revision::
+
+   setup/func/slow_1p08V_125C   0.659 ns  u_band1.u_lo.lo_q[10] -> u_band1.u_act.y_q[5]
+   hold/func/fast_1p32V_m40C    0.131 ns  obs1_i[11] -> u_band1.u_err.port_i[11]
+   setup/shift/slow_1p08V_125C 18.481 ns  scan_lockup_0 -> u_bridge.busy_count[1]/SCD
+   hold/shift/fast_1p32V_m40C   0.131 ns  obs1_i[11] -> u_band1.u_err.port_i[11]
+
+   Startpoint: u_band1.u_lo.lo_q[10]$_DFF_PP0_
+   Endpoint: u_band1.u_act.y_q[5]$_DFF_P_
+                             -0.3504    8.8175   library setup time
+                                        8.1581   data arrival time
+                                        0.6594   slack (MET)
+
+Second revision: the same hold and shift paths (0.131 ns), and the
+recurrence as the worst setup path::
+
+   setup/func/slow_1p08V_125C   0.021 ns  u_band1.u_tap1.u_acc.read_data_s3[24] -> u_band1.u_tap1.u_acc.write_data[22]
+
+Static IR drop, with the feeds at the assumed TopMetal2 crossings (both
+revisions)::
+
+   drop/VDD  0.093 % (at most 3), 1.12 mV at clkbuf_8_1__f_clk (249.36, 604.292)
+   drop/VSS  0.074 % (at most 3), 0.882 mV at u_band1.u_delay.u_sram.u_ram (2073.18, 79.825)
+
+.. list-table:: Before and after the closure of the base, and the ECO
+   :header-rows: 1
+
+   * - figure
+     - RTL freeze (f393cc4)
+     - closing base (112c804)
+     - second revision
+   * - die
+     - 2424.00 x 1224.72 um, 1.979:1
+     - 2446.08 x 1223.04 um, 2.000:1
+     - same
+   * - clk skew, slow / typ / fast (clock report)
+     - 0.187 / 0.120 / 0.093 ns
+     - 0.132 / 0.086 / 0.052 ns
+     - same
+   * - setup slack
+     - 0.539 ns
+     - 0.659 ns
+     - 0.021 ns
+   * - hold slack
+     - 0.063 ns (shift, fast)
+     - 0.131 ns (fast)
+     - 0.131 ns (fast)
+   * - IR drop VDD / VSS
+     - passed (figure not kept)
+     - 0.093% / 0.074%
+     - 0.093% / 0.074%
+   * - power
+     - 108.66 mW
+     - 109.33 mW
+     - 109.47 mW
+   * - by group: macros, sequential, clock, combinational
+     - 
+     - 69.7, 18.9, 11.6, 9.1 mW
+     - 69.7, 19.0, 11.6, 9.3 mW
+   * - cell area
+     - 696,534 um2
+     - 697,499 um2
+     - 699,455 um2
+   * - wire
+     - 2.95 m
+     - 2.84 m
+     - 2.88 m
+   * - cells added / moved by the ECO
+     - 
+     - 
+     - 201 / 0 (at most 300 / 467), 1,186 nets rerouted
+
+Leakage power is 0.011 mW of the total in both. The sign-off's own clock
+skew figure, which counts every clock pin, reads 0.156 ns on both
+revisions; its port skew is 0.084 ns (base) and 0.082 ns (ECO) against
+0.5 ns.
