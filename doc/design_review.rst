@@ -244,8 +244,8 @@ the layout ECO and are not part of those runs.
 State
 -----
 
-The state is that of the layout of the RTL freeze (ERROR_WIDTH 6) and its
-whole sign-off run recorded in ``runs/signoff.csv``.
+The state is that of the closing run of both revisions (commit 112c804,
+base placement database 4d65952cc04d), recorded in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -265,12 +265,13 @@ whole sign-off run recorded in ``runs/signoff.csv``.
    * - S4
      - pass: the crossings check and ``reset_phase``
    * - R8
-     - closed: the trial synthesis is recorded in the runs, and a group of
-       260 spare cells stands beside each of the four accumulators in the
-       placed and routed design; the recurrence keeps 2.82 ns after routing
+     - closed: a group of 260 spare cells stands beside each of the four
+       accumulators, as one cluster per gain word; the ECO built the step
+       from them (see E1)
    * - R9
-     - closed: 108.7 mW at the workload, and the ir check passes with the
-       sources at the assumed TopMetal2 crossings (integration notes)
+     - closed: 109.3 mW at the workload, and the ir check passes with the
+       sources at the assumed TopMetal2 crossings, 0.093% on VDD
+       (integration notes)
    * - R10
      - closed: the floorplan script takes the strip width from the core
        width, and the placement check in CI passes
@@ -280,3 +281,16 @@ whole sign-off run recorded in ``runs/signoff.csv``.
    * - R12
      - pass on the patched RTL: the bench run ``leakage`` pulls tap 1
        toward (1.0, 0) and matches the model
+   * - E1
+     - pass with a small margin: the second revision's recurrence keeps
+       0.021 ns at sign-off (0.084 ns by the flow's extraction); it is
+       expected to miss under the chip's fill (integration notes)
+   * - E2, E5
+     - pass: the second revision's bench, coverage and mutants in its
+       sign-off run, and the equivalence proof of the ECO netlist
+   * - E3
+     - pass: every clock net but the CTRL leaf keeps its base wiring, and
+       the clock report gives the same skew on both revisions
+   * - E4
+     - pass: the second revision's sign-off holds its goals, 201 cells
+       added (at most 300) and 0 moved (at most 467)
