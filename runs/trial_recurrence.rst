@@ -165,3 +165,12 @@ Open points
   the ECO needs.
 - The patch leaves ``gain_sat`` on the clamp, before the step, and does not
   touch the tap or the register file, which must still connect ``CTRL[8]``.
+
+Later
+-----
+
+The first patch was replaced by the full RTL patch of the second revision
+(``runs/eco.rst``), and the trial's make target and its constraints
+(``constraints/dpd_bin_accumulator.sdc``) were removed with it, so this
+trial can no longer be rebuilt from the current checkout. Its figures are
+those of commit f393cc4.
