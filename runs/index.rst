@@ -183,3 +183,22 @@ reasoning.
      - 
      - 
      - fill
+   * - closing run of both revisions with ``--record`` (commit 112c804),
+       SIGNOFF PASS on both
+     - sign-off
+     - 0.659 / 0.021 (sign-off)
+     - 0
+     - 0.131 / 0.131 (sign-off)
+     - 0
+     - 0
+     - 697,499 / 699,455
+     - signoff, base_closure, eco
+   * - release runs of both revisions, SIGNOFF PASS
+     - sign-off
+     - 0.659 / 0.021 (sign-off)
+     - 0
+     - 0.131 / 0.131 (sign-off)
+     - 0
+     - 0
+     - 697,499 / 699,455
+     - signoff

@@ -283,3 +283,17 @@ Leakage power is 0.011 mW of the total in both. The sign-off's own clock
 skew figure, which counts every clock pin, reads 0.156 ns on both
 revisions; its port skew is 0.084 ns (base) and 0.082 ns (ECO) against
 0.5 ns.
+
+Release runs
+------------
+
+After the closing run was recorded, ``signoff run --release`` ran once on
+each level from the project's own checkout, where the lock folder is
+present, on the layouts of commit 112c804::
+
+   SIGNOFF PASS dhulera_dpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dhulera_dpd_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both compared the locked limits (``lock``) and the recorded figures
+(``record``) and passed them. No project fault is listed, so ``faults`` had
+nothing to plant.
