@@ -106,6 +106,24 @@ leaves in the RTL freeze layout.
      - 0.134
      - 2.870
      - kept
+   * - and spares in one cluster per gain word (final base)
+     - 0.132 / 0.086 / 0.052
+     - 0.554
+     - 0.138
+     - 2.778
+     - kept
+   * - and spare types taken from the step's netlist
+     - 0.195 / 0.130 / 0.094
+     - 0.570
+     - 0.129
+     - 2.953
+     - dropped: skew
+   * - the same, leaves delayed only when early by more than 0.10 ns
+     - 0.165 / 0.108 / 0.077
+     - 0.570
+     - 0.134
+     - 2.953
+     - dropped: skew
 
 With the region gone the slow-corner arrivals of 90% of the clk registers
 lie within 0.08 ns. The ends were two leaves 0.069 and 0.067 ns early and
@@ -118,11 +136,57 @@ Spares
 ------
 
 Review finding E1 asked whether the step, mapped onto the spare groups by
-the ECO's own method, fits in the recurrence. On the first 2:1 layout,
-with each group in a square of its own in type order, the routed ECO missed
-the recurrence by 1.367 ns at the slow corner: seven spare gates of the Q
-step, 60 to 100 um apart, at 0.48 to 0.70 ns each. With the step's gates
-legalized where the step needs them, the estimate was +0.30 ns. The spare
-cells of each group are now dealt out by type over the 32 bits of the
-accumulator's gain register, about eight mixed cells beside each
-flip-flop.
+the ECO's own method, fits in the recurrence (``runs/eco.rst`` has every
+trial). With each group in a square of its own in type order, the routed
+ECO missed the recurrence by 1.367 ns at the slow corner: seven spare gates
+of the Q step, 60 to 100 um apart, at 0.48 to 0.70 ns each. Dealt out in
+bit order beside the 32 gain flip-flops, which spread over about 310 um,
+the ECO first missed by 1.730 ns and, with the mapper's swap pass and 60 um
+reach, routed at +0.380 ns. The final base holds each accumulator's 260
+spares as one compact cluster of 130 cells per gain word at the middle of
+that word's flip-flops, where the ECO routed at +0.084 ns (+0.021 ns at
+sign-off).
+
+The bit-order base and a base with spare types taken from the step's own
+netlist gave the ECO more slack (+0.380 and +0.541 ns by the flow's
+extraction), but their clock trees came out at 0.147 and 0.195 ns of
+skew, so the clusters were kept. Each change of the spares moves the
+placement and with it the whole tree; the clock ECO's one-buffer step
+(about 0.18 ns at the slow corner) is too coarse to take every tree back
+within the budget. Note that the clusters deal the types out before the
+split between the words, so the Q word's cluster lacks nand3, xor2, and2
+and a22oi; this was found after the closing run and is not fixed.
+
+Closing run
+-----------
+
+The closing run (``runs/signoff.rst``, "Closing run of both revisions")
+rebuilt this base from an empty build folder on a clean checkout of commit
+112c804 and signed it off with the ECO: SIGNOFF PASS on both levels. Its
+DEF equals the one the trials above ran on (sha256 7ea64d06...). The ECO
+starts from this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL freeze
+     - closing base
+   * - die
+     - 2424.00 x 1224.72 um, 1.979:1
+     - 2446.08 x 1223.04 um, 2.000:1
+   * - clk skew slow / typ / fast
+     - 0.187 / 0.120 / 0.093 ns
+     - 0.132 / 0.086 / 0.052 ns
+   * - setup, hold (sign-off)
+     - 0.539, 0.063 ns
+     - 0.659, 0.131 ns
+   * - IR drop VDD / VSS
+     - passed
+     - 0.093% / 0.074%
+   * - power
+     - 108.66 mW
+     - 109.33 mW
+   * - cell area, wire
+     - 696,534 um2, 2.95 m
+     - 697,499 um2, 2.84 m
