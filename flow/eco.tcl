@@ -24,53 +24,23 @@ leakage_edits [file join $steps step_i dpd_leakage_step.v] [file join $steps ste
 # Fill is taken out so the new cells can be legalized, with every other cell
 # locked, and put back afterwards. Only fill cells next to a new cell change.
 remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $::eco_new_cells $inst] < 0 && [$inst isPlaced]} {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-set targets [lmap inst $::eco_new_cells {inst_center $inst}]
-detailed_placement
+set moved_most [legalize_cells $::eco_new_cells]
 
-# A new cell that legalization put under a clock wire is blocked there and
-# legalized again.
-set blockages {}
-for {set round 0} {$round < 5} {incr round} {
-  set shut {}
-  foreach inst $::eco_new_cells {
-    if {[under_clock_wire $inst]} {
-      lappend shut $inst
-    }
-  }
-  if {[llength $shut] == 0} {
-    break
-  }
-  foreach inst $shut {
-    set box [$inst getBBox]
-    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  detailed_placement
-}
-puts "new cells moved from under clock wires in $round rounds"
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
+# LONG WIRES ON THE RECURRENCE
+# Chosen on the trial's timing: the base's extracted wires, and the placement
+# estimate for the nets that the step touched.
+set summary [open [file join $folder edit.rpt] w]
+set split {}
+if {$::env(ECO_SPLIT_MAX) > 0} {
+  set dropped [trial_parasitics [file join $::env(ECO_BASE) $design.spef] [file join $folder kept.spef]]
+  puts $summary "edit all spef_nets_dropped $dropped"
+  set split [split_far_loads $summary]
+  set moved_most [expr {max($moved_most, [legalize_cells $split])}]
 }
 
-foreach item $held {
-  lassign $item inst status
-  $inst setPlacementStatus $status
-}
 check_placement -verbose
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-set moved_most 0
-foreach inst $::eco_new_cells target $targets {
-  lassign [inst_center $inst] x y
-  set moved_most [expr {max($moved_most, abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]))}]
-}
 
 # WIRES
 # Every net that lost or gained a pin is routed again from scratch.
@@ -86,7 +56,6 @@ foreach net $::eco_touched {
 }
 close $names
 
-set summary [open [file join $folder edit.rpt] w]
 puts $summary "edit all new_cells [llength $::eco_new_cells]"
 puts $summary "edit all touched_nets [llength $::eco_touched]"
 puts $summary "edit all wires_destroyed $destroyed"

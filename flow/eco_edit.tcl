@@ -702,3 +702,213 @@ proc leakage_edits {step_i step_q readback groups} {
   }
   return $flop
 }
+
+# TRIAL PARASITICS
+# Untouched nets keep the base's extracted wires. The touched and new nets
+# have no routes yet and take the placement estimate. Returns the count of
+# nets dropped from the base's SPEF.
+proc trial_parasitics {base_spef kept_spef} {
+  set touched {}
+  foreach net $::eco_touched {
+    dict set touched [plain_name [$net getName]] 1
+  }
+  set input [open $base_spef r]
+  set output [open $kept_spef w]
+  set names {}
+  set skip 0
+  set dropped 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*([0-9]+) (\S+)$} $line -> id name]} {
+      dict set names $id [plain_name $name]
+    } elseif {[regexp {^\*D_NET \*([0-9]+) } $line -> id]} {
+      set skip [dict exists $touched [dict get $names $id]]
+      incr dropped $skip
+    }
+    if {!$skip} {
+      puts $output $line
+    }
+    if {$skip && $line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $input
+  close $output
+
+  estimate_parasitics -placement
+  foreach corner $::env(ROUTE_CORNERS) {
+    read_spef -corner $corner $kept_spef
+  }
+  return $dropped
+}
+
+# LEGALIZATION
+# Only the given cells move, and a cell that lands under a clock wire is
+# blocked there and legalized again. Returns the largest move in DBU.
+proc legalize_cells {cells} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $cells $inst] < 0 && [$inst isPlaced]} {
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set targets [lmap inst $cells {inst_center $inst}]
+  detailed_placement
+
+  set blockages {}
+  for {set round 0} {$round < 5} {incr round} {
+    set shut {}
+    foreach inst $cells {
+      if {[under_clock_wire $inst]} {
+        lappend shut $inst
+      }
+    }
+    if {[llength $shut] == 0} {
+      break
+    }
+    foreach inst $shut {
+      set box [$inst getBBox]
+      lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    detailed_placement
+  }
+  puts "new cells moved from under clock wires in $round rounds"
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+
+  foreach item $held {
+    lassign $item inst status
+    $inst setPlacementStatus $status
+  }
+  set moved_most 0
+  foreach inst $cells target $targets {
+    lassign [inst_center $inst] x y
+    set moved_most [expr {max($moved_most, abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]))}]
+  }
+  return $moved_most
+}
+
+# RECURRENCE CONE
+# Input pins on the logic that feeds the gain registers, back to the
+# registers that start the recurrence, as a dict of inst/pin names. The nets
+# on the way are left in ::recurrence_nets.
+proc recurrence_cone {} {
+  set ::recurrence_nets {}
+  set cone {}
+  set queue {}
+  set seen {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [string match $::env(RECURRENCE_ENDPOINTS) [plain_name [$inst getName]]]} {
+      lappend queue [pin_net $inst D]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    lappend ::recurrence_nets $net
+    set driver [net_driver $net]
+    if {$driver eq "" || [[$driver getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        dict set cone "[plain_name [$driver getName]]/[[$iterm getMTerm] getName]" 1
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return $cone
+}
+
+# LONG WIRES ON THE RECURRENCE
+# Some nets of the recurrence run about a millimetre: the learner's delta
+# registers sit that far from their accumulator, and the stage-3 read
+# registers also feed the bridge's table read-back. For the nets with the
+# lowest trial slack, a buffer at the driver takes over the loads outside
+# the recurrence if one lies beyond ECO_SPLIT_REACH, and a stronger one
+# takes over the recurrence loads if they all lie beyond it. Returns the
+# new buffers.
+proc split_far_loads {report} {
+  set cone [recurrence_cone]
+  set reach [dbu $::env(ECO_SPLIT_REACH)]
+  set candidates {}
+  foreach net $::recurrence_nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [inst_center $inst] x0 y0
+    set outside {}
+    set inside {}
+    set outside_far 0
+    set inside_near 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      lassign [inst_center $load] x y
+      set far [expr {abs($x - $x0) + abs($y - $y0) > $reach}]
+      if {[dict exists $cone "[plain_name [$load getName]]/[[$iterm getMTerm] getName]"]} {
+        lappend inside $iterm
+        incr inside_near [expr {!$far}]
+      } else {
+        lappend outside $iterm
+        incr outside_far $far
+      }
+    }
+    set parts {}
+    if {[llength $inside] > 0 && $outside_far > 0} {
+      lappend parts far $::env(ECO_SPLIT_CELL) $outside
+    }
+    if {[llength $inside] > 0 && $inside_near == 0} {
+      lappend parts drive $::env(ECO_DRIVE_CELL) $inside
+    }
+    if {[llength $parts] == 0} {
+      continue
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$driver getMTerm] getName]"]
+    set slack [get_property $pin slack_max]
+    if {$slack < $::env(ECO_SPLIT_SLACK)} {
+      lappend candidates [list $slack $net $inst $parts]
+    }
+  }
+
+  set buffers {}
+  foreach item [lsort -real -index 0 $candidates] {
+    lassign $item slack net inst parts
+    if {[llength $buffers] + [llength $parts] / 3 > $::env(ECO_SPLIT_MAX)} {
+      break
+    }
+    set name [plain_name [$net getName]]
+    regsub {\$.*$} [plain_name [$inst getName]] {} stem
+    regsub -all {\[([0-9]+)\]} $stem {_\1} stem
+    regsub -all {[^A-Za-z0-9_.]} $stem _ stem
+    lassign [inst_center $inst] x y
+    foreach {kind cell loads} $parts {
+      set buffer [new_cell $cell "${stem}_${kind}_buffer" $x $y]
+      [$buffer findITerm A] connect $net
+      touch $net
+      set branch [new_net "${stem}_$kind"]
+      [$buffer findITerm X] connect $branch
+      foreach iterm $loads {
+        move_pin $iterm $branch
+      }
+      lappend buffers $buffer
+      puts $report [format "split %s %s %s slack_ns %.3f loads %d" $name [plain_name [$inst getName]] $kind $slack [llength $loads]]
+    }
+  }
+  puts $report [format "split all candidates %d buffers %d" [llength $candidates] [llength $buffers]]
+  return $buffers
+}

@@ -48,61 +48,21 @@ puts $summary "trial touched_nets [llength $::eco_touched]"
 
 # LEGALIZATION OF THE NEW CELLS
 remove_fillers
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[lsearch -exact $::eco_new_cells $inst] < 0 && [$inst isPlaced]} {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-set targets [lmap inst $::eco_new_cells {inst_center $inst}]
-detailed_placement
-foreach item $held {
-  lassign $item inst status
-  $inst setPlacementStatus $status
-}
-set largest 0
-foreach inst $::eco_new_cells target $targets {
-  lassign [inst_center $inst] x y
-  set largest [expr {max($largest, abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]))}]
-}
-puts $summary [format "trial largest_legalization_move_um %.1f" [microns $largest]]
+set largest [legalize_cells $::eco_new_cells]
 
 # PARASITICS
-# Untouched nets keep the base's extracted wires. The touched and new nets
-# have no routes yet and take the placement estimate.
-set touched {}
-foreach net $::eco_touched {
-  dict set touched [plain_name [$net getName]] 1
-}
 set kept_spef [file join $reports kept.spef]
-set input [open $base_spef r]
-set output [open $kept_spef w]
-set names {}
-set skip 0
-set dropped 0
-while {[gets $input line] >= 0} {
-  if {[regexp {^\*([0-9]+) (\S+)$} $line -> id name]} {
-    dict set names $id [plain_name $name]
-  } elseif {[regexp {^\*D_NET \*([0-9]+) } $line -> id]} {
-    set skip [dict exists $touched [dict get $names $id]]
-    incr dropped $skip
-  }
-  if {!$skip} {
-    puts $output $line
-  }
-  if {$skip && $line eq "*END"} {
-    set skip 0
-  }
-}
-close $input
-close $output
-puts $summary "trial spef_nets_dropped $dropped"
+puts $summary "trial spef_nets_dropped [trial_parasitics $base_spef $kept_spef]"
 
-estimate_parasitics -placement
-foreach corner $::env(ROUTE_CORNERS) {
-  read_spef -corner $corner $kept_spef
+# LONG WIRES ON THE RECURRENCE
+if {$::env(ECO_SPLIT_MAX) > 0} {
+  report_recurrence step
+  set split [split_far_loads $summary]
+  set largest [expr {max($largest, [legalize_cells $split])}]
+  puts $summary "trial split_spef_nets_dropped [trial_parasitics $base_spef $kept_spef]"
 }
+puts $summary "trial new_cells_all [llength $::eco_new_cells]"
+puts $summary [format "trial largest_legalization_move_um %.1f" [microns $largest]]
 report_recurrence after
 report_checks -path_delay max -scene $slow -through [get_pins -of_objects [get_nets u_regs.leakage_enable]] \
   -digits 3 > [file join $reports enable.rpt]
