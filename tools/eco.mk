@@ -20,6 +20,15 @@ ECO_MIN_SPARES = 5
 ECO_CELL_TYPES = $(shell awk '/^END COMPONENTS/ {exit} $$2 ~ /^spare_0_[0-9]+$$/ {count[$$3]++} \
                    END {for (cell in count) if (count[cell] >= $(ECO_MIN_SPARES)) print cell}' $(ECO_BASE)/$(TOP).def | sort) \
                  sg13g2_buf_1
+# The Q step is built from the types that the Q word's half of each group
+# holds at least five of, since the clusters were cut after the types were
+# dealt out and the Q half lacks some that the I half has.
+ECO_Q_CELL_TYPES = $(shell awk '/^END COMPONENTS/ {exit} $$2 ~ /^spare_[0-9]+_[0-9]+$$/ {split($$2, part, "_"); \
+                     rows++; group[rows] = part[2]; place[rows] = part[3]; type[rows] = $$3; \
+                     if (!(part[2] in size)) groups++; size[part[2]]++} \
+                     END {for (row = 1; row <= rows; row++) if (place[row] >= size[group[row]] / 2) count[type[row]]++; \
+                          for (cell in count) if (count[cell] >= $(ECO_MIN_SPARES) * groups) print cell}' $(ECO_BASE)/$(TOP).def | sort) \
+                   sg13g2_buf_1
 # Of steps synthesized for 1.2, 1.5 and 1.8 ns, 1.5 gave the best routed
 # recurrence. A spare farther than ECO_SPARE_REACH (um) from where its gate
 # is needed is passed over for a new cell there.
@@ -30,9 +39,20 @@ ECO_BUFFER_SPACING = 250
 ECO_MAX_FANOUT     = 8
 ECO_SPARE_REACH   ?= 60
 ECO_TRIAL_GROUPS  ?= 0 1 2 3
+
+# The nets of the recurrence with the lowest trial slack get a buffer for
+# their loads outside it, if one lies beyond ECO_SPLIT_REACH (um), and a
+# stronger one for their recurrence loads, if all lie beyond it. At most
+# ECO_SPLIT_MAX buffers.
+ECO_SPLIT_CELL      = sg13g2_buf_2
+ECO_DRIVE_CELL      = sg13g2_buf_4
+ECO_SPLIT_REACH     = 150
+ECO_SPLIT_SLACK     = 1.0
+ECO_SPLIT_MAX      ?= 95
 ECO_CHAIN_FILE     = $(ECO_OUT)/scan_chains.tsv
 
 export ECO_BUFFER ECO_BUFFER_SPACING ECO_MAX_FANOUT ECO_SPARE_REACH ECO_CHAIN_FILE
+export ECO_DRIVE_CELL ECO_SPLIT_CELL ECO_SPLIT_REACH ECO_SPLIT_SLACK ECO_SPLIT_MAX
 
 # STEP SYNTHESIS
 # One netlist for each nominal value, and one for the read-back.
@@ -41,18 +61,18 @@ ECO_SYNTH := $(ECO_OUT)/step
 define eco_synth_rule
 $(ECO_SYNTH)/$(1)/inputs.sha256: synth-inputs
 	@mkdir -p $$(@D)
-	@{ gatesyn --version; echo 'TYPES=$$(ECO_CELL_TYPES) PARAMETERS=$(3) DELAY=$(4)'; sha256sum tools/eco_synth.tcl $(2); } > $$@.new
+	@{ gatesyn --version; echo 'TYPES=$$($(6)) PARAMETERS=$(3) DELAY=$(4)'; sha256sum tools/eco_synth.tcl $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(ECO_SYNTH)/$(1)/$(5).v: $(ECO_SYNTH)/$(1)/inputs.sha256
 	@rm -f $$@
-	gatesyn tools/eco_synth.tcl $(ECO_SYNTH)/$(1) $(5) $(2) '$(3)' '$$(ECO_CELL_TYPES)' $(4) \
+	gatesyn tools/eco_synth.tcl $(ECO_SYNTH)/$(1) $(5) $(2) '$(3)' '$$($(6))' $(4) \
 	  > $(ECO_SYNTH)/$(1)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/$(1)/synth.log; rm -f $$@; exit 1; }
 	@grep -h 'FLOW-040' $(ECO_SYNTH)/$(1)/synth.log
 endef
-$(eval $(call eco_synth_rule,step_i,$(ECO_STEP_RTL),NOMINAL=16384,$(ECO_STEP_DELAY),dpd_leakage_step))
-$(eval $(call eco_synth_rule,step_q,$(ECO_STEP_RTL),NOMINAL=0,$(ECO_STEP_DELAY),dpd_leakage_step))
-$(eval $(call eco_synth_rule,readback,eco/leakage_readback.sv,,$(ECO_READBACK_DELAY),dpd_leakage_readback))
+$(eval $(call eco_synth_rule,step_i,$(ECO_STEP_RTL),NOMINAL=16384,$(ECO_STEP_DELAY),dpd_leakage_step,ECO_CELL_TYPES))
+$(eval $(call eco_synth_rule,step_q,$(ECO_STEP_RTL),NOMINAL=0,$(ECO_STEP_DELAY),dpd_leakage_step,ECO_Q_CELL_TYPES))
+$(eval $(call eco_synth_rule,readback,eco/leakage_readback.sv,,$(ECO_READBACK_DELAY),dpd_leakage_readback,ECO_CELL_TYPES))
 
 ECO_MAPPED := $(ECO_SYNTH)/step_i/dpd_leakage_step.v $(ECO_SYNTH)/step_q/dpd_leakage_step.v \
               $(ECO_SYNTH)/readback/dpd_leakage_readback.v
@@ -72,6 +92,7 @@ $(ECO_TRIAL)/inputs.sha256: $(ECO_MAPPED) route-inputs
 	@{ $(LAYPNR) -version; \
 	   echo 'ROUTE_THREADS=$(ROUTE_THREADS) ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_TRIAL_GROUPS=$(ECO_TRIAL_GROUPS) ECO_BUFFER=$(ECO_BUFFER) ECO_BUFFER_SPACING=$(ECO_BUFFER_SPACING)'; \
 	   echo 'SPARE_NEAR=$(SPARE_NEAR) RECURRENCE_ENDPOINTS=$(RECURRENCE_ENDPOINTS)'; \
+	   echo 'ECO_DRIVE_CELL=$(ECO_DRIVE_CELL) ECO_SPLIT_CELL=$(ECO_SPLIT_CELL) ECO_SPLIT_REACH=$(ECO_SPLIT_REACH) ECO_SPLIT_SLACK=$(ECO_SPLIT_SLACK) ECO_SPLIT_MAX=$(ECO_SPLIT_MAX)'; \
 	   sha256sum $(ECO_EDIT_SCRIPTS) flow/eco_trial.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS) $(ECO_MAPPED) \
 	     $(ECO_BASE)/$(TOP).odb $(ECO_BASE)/$(TOP).spef $(SCAN_CHAIN_FILE); \
 	 } > $@.new
@@ -96,8 +117,10 @@ ECO_LAYOUT_ENV = $(ECO_ENV) ECO_OUT=$(ECO_OUT)
 
 edit_SCRIPT   := flow/eco.tcl
 edit_RESULT   := $(TOP).def
-edit_INPUTS   := $(ECO_EDIT_SCRIPTS) $(SDC) $(SLOW_LIBS) $(FAST_LIBS) $(ECO_MAPPED) $(ECO_BASE)/$(TOP).odb $(SCAN_CHAIN_FILE)
-edit_VARS     := SPARE_NEAR RECURRENCE_ENDPOINTS ECO_BUFFER ECO_BUFFER_SPACING ECO_MAX_FANOUT FILL_CELLS ECO_SPARE_REACH
+edit_INPUTS   := $(ECO_EDIT_SCRIPTS) $(SDC) $(SLOW_LIBS) $(FAST_LIBS) $(ECO_MAPPED) $(ECO_BASE)/$(TOP).odb \
+                 $(ECO_BASE)/$(TOP).spef $(SCAN_CHAIN_FILE)
+edit_VARS     := SPARE_NEAR RECURRENCE_ENDPOINTS ECO_BUFFER ECO_BUFFER_SPACING ECO_MAX_FANOUT FILL_CELLS ECO_SPARE_REACH \
+                 ECO_DRIVE_CELL ECO_SPLIT_CELL ECO_SPLIT_REACH ECO_SPLIT_SLACK ECO_SPLIT_MAX ROUTE_CORNERS
 
 route_SCRIPT  := flow/eco_route.tcl
 route_RESULT  := $(TOP).def
