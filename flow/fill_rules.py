@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--metal-square", type=float, required=True, help="square fill shape (um)")
     parser.add_argument("--metal-narrow", type=float, required=True, help="short side of the narrow bar (um)")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spacing", required=True, help="fill-to-wire space of each layer, one 'LAYER um' a line")
     args = parser.parse_args()
 
     with open(args.platform) as source:
@@ -44,6 +45,9 @@ def main():
     with open(args.out, "w") as target:
         json.dump(rules, target, indent=2)
         target.write("\n")
+    with open(args.spacing, "w") as target:
+        for name, layer in rules["layers"].items():
+            target.write(f"{name} {layer['non-opc']['space_to_non_fill']}\n")
 
 
 if __name__ == "__main__":
