@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # Writes the views that chip integration takes from the final layout, one
 # step in each session:
-#   model   the block as one Liberty cell at HANDOFF_CORNER
+#   model   the block as one Liberty cell at HANDOFF_CORNER, from that
+#           corner's SPEF with the block's fill
 #   layout  the LEF abstract and the routed netlist, with and without supplies
 #   sdc     the constraints of HANDOFF_MODE, with every value worked out
 # Each corner's model is written in a session of its own, with only that
@@ -58,7 +59,7 @@ switch $step {
     }
     read_sdc $model_sdc
     set_propagated_clock [all_clocks]
-    read_spef [file join $final $::design.spef]
+    read_spef $::env(HANDOFF_SPEF)
     write_timing_model -library_name ${::design}_$corner -cell_name $::design \
       [file join $out ${::design}_$corner.lib]
   }

@@ -2,12 +2,13 @@
 # The test command of the README. Each step stops the run on failure.
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-eco-function check-supplies
+.PHONY: ci ci-function ci-eco-function ci-fill check-supplies
 
-# The hand-off steps build the layout to GDS first and then write and check
-# the hand-off views, once on the real folder and once on a broken copy.
+# The hand-off steps build both revisions to GDS and fill them, two fill
+# stages side by side, and then write and check the hand-off views, once on
+# the real folder and once on a broken copy.
 CI_STEPS := ci-function ci-eco-function unit flow-place check-floorplan check-floorplan-fault check-supplies equivalence early checks checks-placed \
-            handoff check-handoff-fault
+            ci-fill handoff check-handoff-fault
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -20,3 +21,6 @@ ci-eco-function: eco-src
 
 check-supplies: $(BUILD)/flow/place/$(TOP).odb
 	python3 scripts/check_supplies.py --def $(BUILD)/flow/place/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+
+ci-fill: flow-final leakage-layout leakage-gds
+	$(MAKE) --no-print-directory -j 2 fill-base fill-eco

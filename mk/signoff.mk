@@ -1,18 +1,21 @@
 # SIGN-OFF
-# Rebuilds both revisions to GDS, the base and its functional ECO, runs the
-# sign-off command on each in turn and then every own script on both
-# layouts, and fails if any of them failed. SIGNOFF_ARGS takes --record.
+# Rebuilds both revisions to GDS with their fill, the base and its
+# functional ECO, runs the sign-off command on each in turn, then every own
+# script on both layouts and the timing with fill, and fails if any of them
+# failed. SIGNOFF_ARGS takes --record.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/$(TOP)_eco
 SIGNOFF_ARGS    ?=
 
 .PHONY: signoff signoff-scripts signoff-eco-scripts
 
-signoff: flow-final eco-src leakage-layout leakage-gds leakage-synth
+signoff: flow-final eco-src leakage-layout leakage-gds leakage-synth fill-base fill-eco
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j 8 --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts || status=1; \
+	$(MAKE) --no-print-directory fill-timing-check FILL_TIMING_SIGNOFF_base=$(SIGNOFF_OUT) \
+	  FILL_TIMING_SIGNOFF_eco=$(SIGNOFF_ECO_OUT) || status=1; \
 	exit $$status
 
 signoff-scripts: check-floorplan check-supplies checks checks-placed clock-report

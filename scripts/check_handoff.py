@@ -5,11 +5,13 @@ Every view must be there and not empty. The LEF macro must have the die's
 size and exactly the DEF's pins, supplies included, each signal pin at the
 edge, place and layer of the pin order. Each Liberty model, both
 netlists and the DEF must name the same signal ports. Both constraint files
-must create every clock. The GDS must start with a GDS header and the SPEF
-must name the design. Anything missing or unreadable fails the check.
+must create every clock. The GDS must start with a GDS header and equal the
+fill stage's GDS, and each corner's SPEF must name the design. Anything
+missing or unreadable fails the check.
 """
 
 import argparse
+import filecmp
 import os
 import re
 import sys
@@ -132,6 +134,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--filled-gds", help="the fill stage's GDS, which the hand-off GDS must equal")
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--pin-order", required=True)
     args = parser.parse_args()
@@ -229,15 +232,21 @@ def main():
             header = handle.read(4)
         if header != b"\x00\x06\x00\x02":
             check.failed(f"{top}.gds: no GDS header")
+        elif args.filled_gds and not filecmp.cmp(gds, args.filled_gds, shallow=False):
+            check.failed(f"{top}.gds: not the filled GDS {args.filled_gds}")
         else:
-            check.passed(f"{top}.gds: {os.path.getsize(gds)} bytes")
+            check.passed(f"{top}.gds: {os.path.getsize(gds)} bytes"
+                         + (", the filled GDS" if args.filled_gds else ""))
 
-    spef = read_text(check, path(f"{top}.spef"))
-    if spef is not None:
+    for corner in args.corners:
+        name = f"{top}_{corner}.spef"
+        spef = read_text(check, path(name))
+        if spef is None:
+            continue
         if not re.search(rf'^\*DESIGN "?{re.escape(top)}"?', spef, re.M):
-            check.failed(f"{top}.spef: no *DESIGN {top}")
+            check.failed(f"{name}: no *DESIGN {top}")
         else:
-            check.passed(f"{top}.spef: design {top}")
+            check.passed(f"{name}: design {top}")
 
     copied = read_text(check, path(f"{top}.def"))
     if copied is not None and copied != def_text:

@@ -6,4 +6,4 @@ patience = 3
 [files]
 synth = "build/flow/synth/dhulera_dpd.v"
 def = "build/flow/final/dhulera_dpd.def"
-gds = "build/flow/final/dhulera_dpd.gds"
+gds = "build/fill/base/dhulera_dpd.gds"  # the final GDS with the block's fill

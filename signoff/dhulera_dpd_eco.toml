@@ -7,7 +7,7 @@ patience = 3
 [files]
 synth = "build/eco/synth/dhulera_dpd.v"
 def = "build/eco/final/dhulera_dpd.def"
-gds = "build/eco/final/dhulera_dpd.gds"
+gds = "build/fill/eco/dhulera_dpd.gds"  # the final GDS with the block's fill
 
 [frozen]
 start = "build/flow/final/dhulera_dpd.def"
