@@ -16,34 +16,43 @@ PIN_ORDER ?= flow/pin_order.tsv
 
 # Both revisions are handed off: the base from the flow's final stage and
 # the functional ECO from its own final stage, each into a folder of its own.
-HANDOFF_ROOT    := $(BUILD)/handoff
-HANDOFF_OUT     ?= $(HANDOFF_ROOT)/base
-HANDOFF_WORK    ?= $(BUILD)/handoff_work/base
-HANDOFF_FROM    ?= $(FLOW_OUT)/final
-HANDOFF_CORNERS := slow typ fast
-HANDOFF_FINAL   := $(HANDOFF_FROM)/$(TOP).odb $(HANDOFF_FROM)/$(TOP).spef
+# The GDS is the fill stage's, and the timing views and SPEFs are those of
+# each corner's extraction with that fill.
+HANDOFF_ROOT     := $(BUILD)/handoff
+HANDOFF_REVISION ?= base
+HANDOFF_OUT      ?= $(HANDOFF_ROOT)/$(HANDOFF_REVISION)
+HANDOFF_WORK     ?= $(BUILD)/handoff_work/$(HANDOFF_REVISION)
+HANDOFF_FROM     ?= $(FLOW_OUT)/final
+HANDOFF_FILL     ?= $(BUILD)/fill/$(HANDOFF_REVISION)
+HANDOFF_PARASITICS ?= $(BUILD)/fill_timing/$(HANDOFF_REVISION)
+HANDOFF_CORNERS  := slow typ fast
+HANDOFF_CORNER_slow := slow_1p08V_125C
+HANDOFF_CORNER_typ  := typ_1p20V_25C
+HANDOFF_CORNER_fast := fast_1p32V_m40C
+HANDOFF_FINAL    := $(HANDOFF_FROM)/$(TOP).odb
 HANDOFF_RUN      = FUNC_SDC=$(SDC) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_FROM=$(HANDOFF_FROM) \
                    $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
 
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(corner).lib) \
                  $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_OUT)/$(TOP)_func.sdc $(HANDOFF_OUT)/$(TOP)_shift.sdc \
-                 $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef $(HANDOFF_OUT)/$(TOP).def \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(corner).spef) \
+                 $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).def \
                  $(HANDOFF_OUT)/$(TOP)_pin_order.tsv
 
 .PHONY: handoff handoff-views check-handoff check-handoff-fault
 
-handoff: flow-final leakage-layout leakage-gds
+handoff: flow-final leakage-layout leakage-gds fill-base fill-eco fill-extract-base fill-extract-eco
 	@$(MAKE) --no-print-directory handoff-views
-	@$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(BUILD)/eco/final \
-	  HANDOFF_OUT=$(HANDOFF_ROOT)/eco HANDOFF_WORK=$(BUILD)/handoff_work/eco
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(BUILD)/eco/final HANDOFF_REVISION=eco
 
 handoff-views: $(HANDOFF_VIEWS)
 	@echo "hand-off views of $(HANDOFF_FROM) in $(HANDOFF_OUT)"
 	@$(MAKE) --no-print-directory check-handoff
 
-$(HANDOFF_OUT)/$(TOP)_%.lib: flow/handoff.tcl $(SDC) $(HANDOFF_FINAL)
+$(HANDOFF_OUT)/$(TOP)_%.lib: flow/handoff.tcl $(SDC) $(HANDOFF_FINAL) $(HANDOFF_OUT)/$(TOP)_%.spef
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_STEP=model HANDOFF_CORNER=$* $(HANDOFF_RUN) -log $(HANDOFF_WORK)/model_$*.log flow/handoff.tcl \
+	HANDOFF_STEP=model HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP)_$*.spef \
+	  $(HANDOFF_RUN) -log $(HANDOFF_WORK)/model_$*.log flow/handoff.tcl \
 	  > /dev/null 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "handoff: $@ not written"; exit 1; }
 
@@ -62,38 +71,51 @@ $(HANDOFF_OUT)/$(TOP)_func.sdc $(HANDOFF_OUT)/$(TOP)_shift.sdc: $(HANDOFF_OUT)/$
 	  > /dev/null 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "handoff: $@ not written"; exit 1; }
 
-$(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef $(HANDOFF_OUT)/$(TOP).def: $(HANDOFF_OUT)/%: $(HANDOFF_FROM)/%
+$(HANDOFF_OUT)/$(TOP).def: $(HANDOFF_FROM)/$(TOP).def
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(HANDOFF_OUT)/$(TOP).gds: $(HANDOFF_FILL)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(corner).spef): $(HANDOFF_OUT)/$(TOP)_%.spef: \
+  $(HANDOFF_PARASITICS)/capacitance.rpt
+	@mkdir -p $(@D)
+	cp $(HANDOFF_PARASITICS)/after_$(HANDOFF_CORNER_$*).spef $@
 
 $(HANDOFF_OUT)/$(TOP)_pin_order.tsv: $(PIN_ORDER)
 	@mkdir -p $(@D)
 	cp $< $@
 
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --def $(HANDOFF_FROM)/$(TOP).def \
-                --corners $(HANDOFF_CORNERS) --clocks clk pclk --pin-order $(PIN_ORDER)
+                --corners $(HANDOFF_CORNERS) --clocks clk pclk --pin-order $(PIN_ORDER) \
+                --filled-gds $(HANDOFF_FILL)/$(TOP).gds
 
 check-handoff:
 	@$(HANDOFF_CHECK) --folder $(HANDOFF_OUT)
 
-# Two copies of the base folder must fail: one whose LEF has lost the pin
-# scan_en, and one whose LEF has in0_i[0] and in0_i[1] swapped.
+# Three copies of the base folder must fail: one whose LEF has lost the pin
+# scan_en, one whose LEF has in0_i[0] and in0_i[1] swapped, and one whose
+# GDS has no fill.
 HANDOFF_FAULT := $(BUILD)/handoff_fault
 
 check-handoff-fault: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)
-	@cp -r $(HANDOFF_OUT) $(HANDOFF_FAULT)/missing && cp -r $(HANDOFF_OUT) $(HANDOFF_FAULT)/swapped
+	@for fault in missing swapped unfilled; do cp -r $(HANDOFF_OUT) $(HANDOFF_FAULT)/$$fault; done
 	@awk '/^ *PIN scan_en$$/ {skip = 1} !skip {print} skip && /^ *END scan_en$$/ {skip = 0}' \
 	  $(HANDOFF_OUT)/$(TOP).lef > $(HANDOFF_FAULT)/missing/$(TOP).lef
 	@sed -e 's/^  PIN in0_i\[0\]$$/  PIN in0_i[swap]/' -e 's/^  END in0_i\[0\]$$/  END in0_i[swap]/' \
 	     -e 's/^  PIN in0_i\[1\]$$/  PIN in0_i[0]/' -e 's/^  END in0_i\[1\]$$/  END in0_i[0]/' \
 	     -e 's/^  PIN in0_i\[swap\]$$/  PIN in0_i[1]/' -e 's/^  END in0_i\[swap\]$$/  END in0_i[1]/' \
 	  $(HANDOFF_OUT)/$(TOP).lef > $(HANDOFF_FAULT)/swapped/$(TOP).lef
-	@for fault in missing swapped; do \
-	  ! cmp -s $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_FAULT)/$$fault/$(TOP).lef || { echo "check-handoff-fault: no $$fault fault made"; exit 1; }; \
+	@cp $(HANDOFF_FROM)/$(TOP).gds $(HANDOFF_FAULT)/unfilled/$(TOP).gds
+	@for item in missing:lef swapped:lef unfilled:gds; do \
+	  fault=$${item%%:*}; view=$(TOP).$${item#*:}; \
+	  ! cmp -s $(HANDOFF_OUT)/$$view $(HANDOFF_FAULT)/$$fault/$$view || { echo "check-handoff-fault: no $$fault fault made"; exit 1; }; \
 	  if $(HANDOFF_CHECK) --folder $(HANDOFF_FAULT)/$$fault > $(HANDOFF_FAULT)/$$fault.log 2>&1; then \
-	    cat $(HANDOFF_FAULT)/$$fault.log; echo "check-handoff-fault: FAIL, the $$fault pin was not found"; exit 1; \
+	    cat $(HANDOFF_FAULT)/$$fault.log; echo "check-handoff-fault: FAIL, the $$fault view was not found"; exit 1; \
 	  fi; \
 	  grep FAIL $(HANDOFF_FAULT)/$$fault.log; \
 	done; \
-	echo "check-handoff-fault: PASS, the check failed on both copies as it must"
+	echo "check-handoff-fault: PASS, the check failed on all three copies as it must"
