@@ -241,6 +241,73 @@ second revision (bench, coverage and mutants, see the verification plan).
 The equivalence proof and the gate-level runs of the ECO netlist belong to
 the layout ECO and are not part of those runs.
 
+Review of the timing ECO plan
+-----------------------------
+
+These findings concern the plan of release 1.1 (fill, timing with fill and
+the second revision's recurrence margin), and the release review of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The margin target was first set in the flow's extraction. A second
+       revision at 0.160 ns at sign-off would meet a 0.156 ns target and
+       read about -0.015 ns with fill, since sign-off's extraction counts
+       capacitance 12% higher.
+     - high
+     - The fill's cost is stated and measured in sign-off's scale, on each
+       revision, and the target is sign-off's slack less that cost.
+     - timing with fill on both revisions (``runs/release_1_1.rst``)
+   * - F2
+     - Fill carried only in the hand-off GDS would never meet sign-off's
+       DRC and LVS, which read ``files.gds``.
+     - high
+     - Where the block carries fill, ``files.gds`` of each sign-off
+       configuration names the filled GDS, which is the hand-off GDS.
+     - sign-off's drc and lvs on both filled GDS files
+   * - F3
+     - The release had no path if the margin attempts missed.
+     - medium
+     - A missed margin stands in the pending list with its best figure and
+       cause, and the README says plainly that the revision is not closed
+       with fill.
+     - the closing run of release 1.1
+   * - E6
+     - The spare clusters' types are dealt out round by round and the group
+       is cut in half afterwards, so the Q word's cluster holds no nand3,
+       xor2, and2 or a22oi, which the Q step needs. In release 1.0, 30 of
+       the 78 gates of each Q step were new cells.
+     - medium
+     - In the released base the Q step is synthesized from the types that
+       the Q half holds (``runs/eco.rst``). A later base deals the types out
+       to each word separately, from the trial synthesis of that word's
+       step.
+     - the ECO of release 1.1, 147 cells added against 201
+   * - E7
+     - Registers that start the recurrence drive millimetre wires: the
+       stage-3 read registers also feed the bridge's table read-back, and
+       the learner's delta registers stand 1.1 mm from their accumulator.
+       The register output alone then takes up to 1.2 ns of the recurrence.
+     - medium
+     - In the second revision, buffers at the drivers take the far loads
+       (``runs/eco.rst``). A later base buffers the read-back branch and
+       places the delta registers at the accumulator, or retimes them there.
+     - the ECO of release 1.1; the base keeps the fault
+   * - E8
+     - The placement stage keeps 2.5 ns of recurrence slack for a step that
+       costs 2.66 ns routed, before fill.
+     - medium
+     - The specification states the figure that a later base must keep
+       ("Functional ECO provision"). The released base is unchanged.
+     - the ECO of release 1.1 (step alone, no buffers)
+
 State
 -----
 

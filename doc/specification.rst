@@ -576,13 +576,63 @@ trial synthesis of the patched recurrence, stands beside each accumulator,
 as one compact cluster for each gain word at the middle of that word's
 flip-flops.
 
-The routed step, mapped onto these spares, takes 2.69 ns of the recurrence
-at the slow corner: the recurrence slack is 2.778 ns on the base and
-0.084 ns on the second revision, by the flow's extraction, and the
-sign-off's slack check reads 0.021 ns there. The base must therefore keep
-at least 2.7 ns of recurrence slack for the step. The placement stage still
-holds it at 2.5 ns (``RECURRENCE_SLACK_MIN``), which the routed step showed
-to be about 0.2 ns short.
+In release 1.0 the routed step, mapped onto these spares, took 2.69 ns of
+the recurrence at the slow corner (2.778 ns on the base, 0.084 ns on the
+second revision by the flow's extraction). Release 1.1 builds the Q step
+from the types that the Q word's cluster holds, and the step alone then
+takes 2.66 ns. The second revision also buffers the recurrence's
+millimetre wires (the stage-3 read registers' branch to the bridge and the
+learner's delta wires), which gives back about 0.6 ns (``runs/eco.rst``).
+
+A later base must keep at least 2.9 ns of routed recurrence slack at the
+slow corner for the step: the 2.66 ns of the step alone, up to 0.02 ns that
+the fill takes from the recurrence at sign-off with its keep-out, and
+about 0.2 ns for the difference between the flow's extraction and
+sign-off's. With the loss of about 0.3 ns from placement to routing seen
+on this base, its placement stage must hold 3.2 ns. The released base
+keeps 2.5 ns at placement (``RECURRENCE_SLACK_MIN``) and 2.778 ns routed,
+which is enough only with the long-wire buffers.
+
+Fill
+~~~~
+
+The block carries its own fill, since it keeps its own spares for later
+ECOs and the fill must stay clear of the nets that an ECO touches. Fill is
+inserted by a scripted stage after routing on each revision, after the ECO
+on the second, and goes into the hand-off GDS alone, in the block's top
+cell on the kit's filler datatype (22). The databases stay without fill,
+so that an ECO starts from the routed base as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - fill
+     - rule kept
+   * - Metal1 to Metal5
+     - 1.0 to 5 um shapes, 0.6 um apart, 0.42 um from any drawn metal
+     - kit's minimum density 35% and the 800 um window rules
+   * - TopMetal1
+     - 10 x 5 um bars, 3 um apart, 4.9 um from drawn metal
+     - 25% minimum
+   * - Activ, GatPoly
+     - 3 um and 2 um squares on a 3.45 um grid, outside the rows and cells,
+       1 um from drawn Activ, GatPoly and NWell; never overlapping
+     - Activ 35% globally, GatPoly 15%
+   * - TopMetal2
+     - none: the chip's layer
+     -
+
+No metal fill lies within 2.0 um of a recurrence net on its own layer, nor
+within 0.5 um of it on the layers above and below. The recurrence nets are
+every net from the gain registers' D pins back to the registers that feed
+them, and on the second revision they include the leakage step. The SRAM
+outlines take no fill on Metal1 to Metal4.
+
+Sign-off extracts the DEF without fill, so the fill's cost is measured by
+the project's own timing in sign-off's extraction convention, with the
+metal fill grounded (the worse case against floating fill). Every slack
+less that cost must stay at or above 0 in both modes at every corner.
 
 RTL freeze
 ~~~~~~~~~~

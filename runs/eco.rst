@@ -148,3 +148,108 @@ Not done: moving the new cells to the middle of their neighbours read
 recurrence margin of the second revision is small (tens of ps at
 sign-off). The read-back logic finds the bridge's registers by name and
 assumes its state encoding; the equivalence proof covers it.
+
+Timing ECO for release 1.1
+--------------------------
+
+Release 1.0 left the second revision 0.021 ns of recurrence slack at
+sign-off, less than the fill takes. We read the worst recurrence paths of
+that layout before changing anything. The step's six gates cost about
+2.1 ns, but the paths also started with slow register outputs:
+
+::
+
+   0.381  2.614 ^ u_band1.u_tap1.u_acc.read_data_s3[24]$_DFF_P_/Q     (before: 1.119, 182 fF)
+   1.007  3.554 ^ rebuffer4944/X (sg13g2_buf_1)                       (delta wire, 1.1 mm)
+   1.210  3.404 ^ u_band0.u_tap0.u_lrn_mul.out_i[0]$_DFF_P_/Q         (delta register, 1.1 mm)
+
+The stage-3 read registers, which start the recurrence, also feed the
+bridge's table read-back about 1.2 mm away, and the learner's delta
+registers stand about 1.1 mm from their accumulator. The step's gates in
+the Q word were slow for a second reason: the Q half of each spare group
+holds no nand3, xor2, and2 or a22oi, so 30 of the Q step's 78 gates were
+new cells, mapped from types the cluster lacks.
+
+We made three attempts, each on the routed base of release 1.0 and each
+kept in the scripts behind a setting:
+
+- **Long-wire buffers.** A buffer at the driver takes the loads outside the
+  recurrence when one of them lies beyond 150 um, and a ``buf_4`` takes the
+  recurrence loads when all of them lie beyond it. The nets are those of
+  the recurrence's fan-in with a trial slack under 1.0 ns, at most 95
+  buffers (``split_far_loads`` in ``flow/eco_edit.tcl``).
+- **Prefix step.** The step written as the constant compare and two prefix
+  chains (bit i flips below a run of ones on +1 and below a run of zeros on
+  -1), in place of ``gain + step``.
+- **Q step from the Q cluster's types.** The Q step is synthesized from the
+  types that the Q half of each group holds at least five of (nand2, nor2,
+  a21oi, xnor2, nand2b, inv), so that its gates land on the spares beside
+  the Q word.
+
+.. list-table:: Recurrence slack in ns, slow corner
+   :header-rows: 1
+
+   * - layout
+     - cells added
+     - trial
+     - routed (flow)
+     - sign-off
+   * - release 1.0
+     - 201
+     - +0.285
+     - +0.084
+     - +0.021
+   * - long-wire buffers
+     - 270
+     - +0.516
+     - +0.325
+     - +0.342
+   * - the same, prefix step
+     - 278
+     - +0.675
+     - +0.406
+     - +0.409
+   * - the same, Q step from the Q cluster's types
+     - 173
+     - +1.023
+     - +0.687
+     - +0.668
+   * - Q step from the Q cluster's types, no buffers
+     - 153
+     - +0.645
+     - +0.335
+     -
+   * - Q step from the Q cluster's types, released step RTL, no buffers
+     - 123
+     -
+     - +0.121
+     -
+   * - Q step from the Q cluster's types, released step RTL, buffers
+     - 147
+     - +0.984
+     - +0.742
+     - +0.649
+   * - the same, buffers down to a trial slack of 1.4 ns
+     - 248
+     - +1.030
+     - +0.757
+     -
+
+The sign-off column is the worst slack into the 128 gain registers, read
+with sign-off's parasitics and Liberty from a ``--only slack`` run on each
+layout. The trial column keeps the base's extraction for untouched nets
+and estimates the rest, so it reads 0.2 to 0.35 ns high.
+
+The prefix step gained 0.08 ns with the released clusters and nothing
+once the Q step had its own types, and it needs 26 more new cells. The
+second revision of release 1.1 therefore keeps the released step RTL
+(``eco/leakage_step.patch`` is unchanged), builds the Q step from the Q
+cluster's types and adds the long-wire buffers: 147 cells added, against
+201 in release 1.0. Its worst sign-off setup path is now a base path
+(``u_band1.u_lo.lo_q[10]`` to ``u_band1.u_act.y_q[5]``, 0.620 ns), and the
+recurrence keeps 0.649 ns. A first run of the same settings with other
+names for the new buffers routed 0.049 ns worse (0.693), since names set
+the order of legalization and routing.
+
+The step alone, with the Q cluster's types and no buffers, takes
+2.778 - 0.121 = 2.66 ns of the base's recurrence when routed.
