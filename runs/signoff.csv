@@ -20,16 +20,16 @@ dhulera_dpd_eco,bench_latency_cycles,8
 dhulera_dpd_eco,bench_samples_per_cycle,1
 dhulera_dpd_eco,bench_update_latency_cycles,6
 dhulera_dpd_eco,bench_updates_per_cycle,1
-dhulera_dpd_eco,cell_area_um2,699455
+dhulera_dpd_eco,cell_area_um2,698798
 dhulera_dpd_eco,core_area_um2,2.88043e+06
 dhulera_dpd_eco,die_area_um2,2.99165e+06
 dhulera_dpd_eco,excepted_endpoints,572
 dhulera_dpd_eco,exceptions,10
-dhulera_dpd_eco,hold_slack_ns,0.130611
+dhulera_dpd_eco,hold_slack_ns,0.131487
 dhulera_dpd_eco,max_delays_ns,7.2727
 dhulera_dpd_eco,period_ns,7.2727
-dhulera_dpd_eco,power_mw,109.469
-dhulera_dpd_eco,setup_slack_ns,0.020531
+dhulera_dpd_eco,power_mw,109.485
+dhulera_dpd_eco,setup_slack_ns,0.620433
 dhulera_dpd_eco,synth_cells,38594
 dhulera_dpd_eco,timed_endpoints,22904
-dhulera_dpd_eco,wire_length_um,2.87599e+06
+dhulera_dpd_eco,wire_length_um,2.87195e+06
