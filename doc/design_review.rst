@@ -311,8 +311,8 @@ the second revision's recurrence margin), and the release review of 1.0.
 State
 -----
 
-The state is that of the closing run of both revisions (commit 112c804,
-base placement database 4d65952cc04d), recorded in ``runs/signoff.csv``.
+The state is that of the closing run of release 1.1 (commit b8b783b, base
+placement database 4d65952cc04d), recorded in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -349,15 +349,29 @@ base placement database 4d65952cc04d), recorded in ``runs/signoff.csv``.
      - pass on the patched RTL: the bench run ``leakage`` pulls tap 1
        toward (1.0, 0) and matches the model
    * - E1
-     - pass with a small margin: the second revision's recurrence keeps
-       0.021 ns at sign-off (0.084 ns by the flow's extraction); it is
-       expected to miss under the chip's fill (integration notes)
+     - pass: the second revision's recurrence keeps 0.649 ns at sign-off
+       and 0.628 ns with the block's fill in sign-off's scale
    * - E2, E5
      - pass: the second revision's bench, coverage and mutants in its
        sign-off run, and the equivalence proof of the ECO netlist
    * - E3
      - pass: every clock net but the CTRL leaf keeps its base wiring, and
-       the clock report gives the same skew on both revisions
+       the clock report gives the skew of both revisions within 0.001 ns
    * - E4
-     - pass: the second revision's sign-off holds its goals, 201 cells
+     - pass: the second revision's sign-off holds its goals, 147 cells
        added (at most 300) and 0 moved (at most 467)
+   * - F1
+     - pass: the timing with fill repeats sign-off's figures within 1 ps
+       on both revisions, and every figure with fill is at least 0.126 ns
+   * - F2
+     - pass: sign-off's drc and lvs passed on both filled GDS files
+   * - F3
+     - closed: no margin was missed, so no pending row was needed
+   * - E6
+     - fixed in the second revision by the Q step's types; the base keeps
+       the fault, and the fix for a later base is stated above
+   * - E7
+     - fixed in the second revision by 24 buffers on the recurrence's long
+       wires; the base keeps the fault
+   * - E8
+     - stated in the specification: 2.9 ns routed, 3.2 ns at placement

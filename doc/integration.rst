@@ -113,8 +113,9 @@ a functional ECO on the routed base:
        is set
    * - cells
      - spare gates tied off beside each accumulator
-     - 397 spares take the step, 201 cells added (step, read-back, the
-       ``CTRL[8]`` flip-flop and its enable buffers)
+     - spares take the step; 147 cells added (step gates that no spare
+       served, read-back, the ``CTRL[8]`` flip-flop, its enable buffers,
+       and 24 buffers on the recurrence's long wires)
    * - clock tree
      - 
      - the ``CTRL[8]`` flip-flop joins the leaf of the CTRL clock gate;
@@ -134,9 +135,10 @@ its identity value is 0 (review finding R12). Software that uses the step
 on a band whose memory tap should stay near 0 must allow for this pull of
 one LSB per update of a bin.
 
-The second revision's recurrence keeps little slack (0.021 ns in its
-sign-off's slack check). Its own sign-off run, with the same limits and its
-frozen table against the base, is recorded beside the base's.
+In release 1.1 the second revision's recurrence keeps 0.649 ns at sign-off
+and 0.628 ns with the block's fill (release 1.0: 0.021 ns). Its own
+sign-off run, with the same limits and its frozen table against the base,
+is recorded beside the base's.
 
 Scan
 ----
@@ -148,98 +150,63 @@ The clock gates are transparent while ``scan_en`` is high.
 Fill and density
 ----------------
 
-The block is handed off without metal or active fill; only filler cells
-stand in its rows. The kit's density rules, run on the base revision's GDS
-alone, give the following. Activ and GatPoly were read on the layout of the
-RTL freeze, the metals on the final base.
+The block carries its own fill in both revisions, in the hand-off GDS
+(specification, "Fill"). Metal1 to Metal5 and TopMetal1 are filled to the
+kit's densities, and Activ and GatPoly outside the rows and cells, on the
+kit's filler datatype (22) in the block's top cell. The chip must not add
+fill inside the block's outline on any layer below TopMetal2, and it fills
+TopMetal2 over the block itself. No metal fill lies within 2 um of the
+recurrence's nets on their layer, so that the spares' ECOs keep their
+margin; the fill stage must run again after any later ECO.
 
-.. list-table::
+.. list-table:: Density by the kit's rules, base revision
    :header-rows: 1
 
    * - layer
      - density
      - kit's range
    * - Activ
-     - 33.35%
+     - 35.67%
      - 35% to 55%
    * - GatPoly
-     - 22.11%
+     - 22.04%
      - at least 15%
-   * - Metal1
-     - 26.25%
-     - 35% to 60%
-   * - Metal2
-     - 16.74%
-     - 35% to 60%
-   * - Metal3
-     - 20.85%
-     - 35% to 60%
-   * - Metal4
-     - 18.40%
-     - 35% to 60%
-   * - Metal5
-     - 11.40%
+   * - Metal1 to Metal5
+     - 43.82%, 37.56%, 38.41%, 42.62%, 47.81%
      - 35% to 60%
    * - TopMetal1
-     - 6.37%
+     - 34.52%
      - 25% to 70%
    * - TopMetal2
-     - 0%
+     - 0% (the chip's)
      - 25% to 70%
 
-Every layer but GatPoly is under its minimum, so the chip's fill must cover
-the block's area, Activ and Metal1 to TopMetal2 included, keeping the kit's
-spacing to the block's shapes. The block's timing views and SPEF hold no
-fill. The chip's fill adds capacitance that its own extraction must
-include.
+The second revision is within 0.4 points of these figures. No window marker
+remains on a filled layer.
 
-We filled a copy of the final base layout to measure the margin that it
-leaves for the chip's fill (``make fill-trial``, ``runs/fill.rst``).
-Metal1 to Metal5 and TopMetal1 were filled to 44.1%, 37.0%, 38.9%, 43.4%,
-47.1% and 39.4%, above every minimum of the kit, with no window marker. The
-fill was extracted as grounded metal, which added 14.6% to the capacitance
-of the block's nets. By the flow's extraction:
+The block's timing views and SPEFs include the fill, extracted as grounded
+metal, which is the worse case against floating fill. With it, both
+revisions keep every setup and hold slack at 0.126 ns or more, in both
+modes at every corner (``runs/release_1_1.rst``):
 
-.. list-table::
+.. list-table:: Worst slack with the block's fill, sign-off's scale
    :header-rows: 1
 
    * - check
-     - mode, corner
-     - without fill
-     - with fill
-   * - setup
-     - func, slow
-     - 0.572 ns
-     - 0.420 ns
-   * - gain recurrence
-     - func, slow
-     - 2.778 ns
-     - 2.622 ns
-   * - hold
-     - func, fast
-     - 0.114 ns
-     - 0.094 ns
-   * - hold
-     - shift, fast
-     - 0.114 ns
-     - 0.074 ns
-
-- The base revision keeps positive slack with fill in both modes. The fill
-  slows the clk tree more than the pclk tree, and in shift both clocks come
-  from one tester edge, so the crossing from the APB bridge's held write
-  data (``u_bridge.hold_wdata``) into the register file's table write data
-  (``u_regs.tbl_wdata``) loses the most hold.
-- The second revision's recurrence keeps only 0.084 ns by the same
-  extraction, against about 0.16 ns that the fill takes from it. With the
-  chip's fill over the accumulators it is expected to miss. The fill trial
-  was not run on the second revision; until it is, the chip should keep
-  its fill out of the four spare clusters and their gain registers, or time
-  the second revision with its own fill extracted.
-
-These changes come from the flow's extraction with the fill grounded.
-Floating fill is expected to add less capacitance. Sign-off's extraction
-counts capacitance 12% higher, so the changes there would be about that
-much larger.
+     - base
+     - second revision
+   * - setup, func, slow
+     - 0.468 ns
+     - 0.449 ns
+   * - gain recurrence, func, slow
+     - 2.729 ns
+     - 0.628 ns
+   * - hold, fast (both modes)
+     - 0.126 ns
+     - 0.126 ns
+   * - recovery, func, slow
+     - 1.060 ns
+     - 1.051 ns
 
 Hand-off views
 --------------
@@ -254,17 +221,20 @@ folder as a whole against its own final DEF and the pin order:
    * - file
      - view
    * - ``dhulera_dpd.gds``
-     - the layout, standard cells and SRAMs merged in
+     - the layout, standard cells and SRAMs merged in, with the block's
+       fill
    * - ``dhulera_dpd.lef``
      - the abstract: outline 2446.08 x 1223.04 um, every signal pin, the
        VDD and VSS straps on TopMetal1, obstructions on the layers in use
    * - ``dhulera_dpd_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - the block as one Liberty cell at each corner, each written with only
-       that corner's libraries loaded
+       that corner's libraries loaded and that corner's SPEF
    * - ``dhulera_dpd.v``, ``dhulera_dpd_pg.v``
      - the routed netlist, without and with the supply connections
-   * - ``dhulera_dpd.spef``
-     - the parasitics of the final layout, from the kit's extraction rules
+   * - ``dhulera_dpd_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the parasitics of the final layout with the fill grounded, in
+       sign-off's convention (the kit's rules, capacitance 1.12, 1 and 0.88
+       times the raw extraction)
    * - ``dhulera_dpd.def``
      - the final DEF
    * - ``dhulera_dpd_func.sdc``, ``dhulera_dpd_shift.sdc``
@@ -286,5 +256,4 @@ missing or empty.
 
 Not checked for the chip: the Liberty models against a flat timing run of
 the chip, the SRAMs' inside in DRC and LVS (they are black boxes there),
-fill, and the second revision's density and fill margin (the fill trial
-ran on the base only).
+floating fill, crosstalk, and the chip's TopMetal2 over the block.

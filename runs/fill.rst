@@ -1,6 +1,12 @@
 Fill trial
 ==========
 
+This is the record of the trial behind release 1.0. Since release 1.1 the
+block carries its own fill (``make fill-base``, ``make fill-eco``), and
+``make fill-trial`` and its fault target were retired in commit 8b9d32e;
+the scripts named below are those of the commits before it. The fill of release
+1.1 and its timing are recorded in ``runs/release_1_1.rst``.
+
 The block is handed off without metal fill, and its timing was extracted
 without it. The chip's fill adds capacitance to every net, so we filled a
 copy of the final layout to the kit's minimum densities and timed it with

@@ -202,3 +202,32 @@ reasoning.
      - 0
      - 697,499 / 699,455
      - signoff
+   * - ECO attempts on the recurrence (long-wire buffers, prefix step, Q
+       step from the Q cluster's types)
+     - ECO, sign-off slack
+     - +0.342 to +0.668 (recurrence, sign-off)
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - eco
+   * - closing run of release 1.1 with ``--record`` (commit b8b783b), fill
+       on both revisions, SIGNOFF PASS on both
+     - sign-off, fill, timing with fill
+     - 0.659 / 0.620 (sign-off), 0.468 / 0.449 with fill
+     - 0
+     - 0.131 / 0.131 (sign-off), 0.126 / 0.126 with fill
+     - 0
+     - 0
+     - 697,499 / 698,798
+     - release_1_1, eco
+   * - release runs of release 1.1, SIGNOFF PASS
+     - sign-off
+     - 0.659 / 0.620 (sign-off)
+     - 0
+     - 0.131 / 0.131 (sign-off)
+     - 0
+     - 0
+     - 697,499 / 698,798
+     - release_1_1
