@@ -221,3 +221,13 @@ layout.write(sys.argv[2])' $(FILL_ROOT)/base/$(TOP).gds $(FILL_FAULT)/$$fault.gd
 	fi; \
 	grep '^FAIL' $(FILL_FAULT)/ground.rpt; echo "fill-fault: a lost grounded shape reported"; \
 	rm -f $(FILL_FAULT)/grounded.def
+
+# PICTURE
+# Metal4 wires and fill around the accumulator of band 1, tap 1 on the second
+# revision: the fill stands back from the recurrence's nets.
+FILL_PICTURE_WINDOW = 1080 280 1400 520
+
+.PHONY: fill-picture
+fill-picture: $(FILL_ROOT)/eco/fill.rpt
+	$(PYTHON) flow/fill_picture.py --gds $(FILL_ROOT)/eco/$(TOP).gds --top $(TOP) --layer 50 \
+	  --fill-datatype $(FILL_DATATYPE) --window $(FILL_PICTURE_WINDOW) --out doc/images/fill_metal4.png

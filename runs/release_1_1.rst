@@ -63,6 +63,15 @@ second revision, whose extra nets are the leakage step's wires and the new
 buffers, and it takes about 0.3 mm2 of metal fill in all, mostly on
 TopMetal1, where ``density_fill`` keeps 4.9 um from every blockage.
 
+.. image:: ../doc/images/fill_metal4.png
+   :width: 600
+
+Metal4 wires (blue) and fill (orange) over 320 x 240 um around the
+accumulator of band 1, tap 1 of the second revision, in the closing run's
+filled GDS (``make fill-picture``). The fill stands back from the
+recurrence's nets in the middle band; the SRAM straps of the macro grid
+run at the top.
+
 Sign-off's drc and lvs passed on both filled GDS files in the closing run
 (drc 1,308 s on the base). The fill's own checks passed on both, and
 ``make fill-fault`` shows each of them failing on a bad input: the GDS
