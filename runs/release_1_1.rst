@@ -227,6 +227,20 @@ shift passes through all eight chains, and the clock report gives clk
 fast). Sign-off passed on both levels: 29 checks on the base and 30 on the
 second revision.
 
+Release runs
+------------
+
+After the closing run, ``signoff run --release`` ran once on each level
+from the project's checkout, where the lock folder is present, on the
+layouts of commit b8b783b::
+
+   SIGNOFF PASS dhulera_dpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dhulera_dpd_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``make handoff handoff-reports`` then wrote both hand-off folders, and their
+checks passed. ``make fill-fault`` and ``make fill-timing-fault`` were run
+on the same build and every planted fault failed its check.
+
 Not checked
 -----------
 

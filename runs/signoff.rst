@@ -297,3 +297,11 @@ present, on the layouts of commit 112c804::
 Both compared the locked limits (``lock``) and the recorded figures
 (``record``) and passed them. No project fault is listed, so ``faults`` had
 nothing to plant.
+
+Release 1.1
+-----------
+
+The closing run and the release runs of release 1.1 (commit b8b783b) are
+recorded in ``runs/release_1_1.rst``. Both levels passed, sign-off's drc
+and lvs now reading the filled GDS: 29 and 30 checks in the closing run,
+30 and 31 in the release runs.
