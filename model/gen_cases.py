@@ -143,9 +143,9 @@ def rectangle(levels0, levels1):
 
 # CASE
 class Case:
-    def __init__(self, name, error_width):
+    def __init__(self, name, error_width, period_ns=7.2727):
         self.name = name
-        self.harness = Harness(error_width)
+        self.harness = Harness(error_width, period_ns=period_ns)
         self.loaded = {}
         self.notes = []
         self.markers = []
@@ -764,6 +764,7 @@ def main():
     parser = argparse.ArgumentParser(description="Regenerate the test cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to regenerate (default: all)")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--period-ns", type=float, default=7.2727, help="clk period of the cases")
     args = parser.parse_args()
     names = args.names or list(CASES)
     unknown = [name for name in names if name not in CASES]
@@ -773,7 +774,7 @@ def main():
         error_width = error_width_from_package()
         for name in names:
             began = time.time()
-            case = Case(name, error_width)
+            case = Case(name, error_width, args.period_ns)
             clk_cycles, pclk_cycles = CASES[name](case)
             case.save(args.out / name)
             print(f"{name:13s} {clk_cycles:7d} clk {pclk_cycles:7d} pclk "
