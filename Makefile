@@ -11,3 +11,8 @@ all: bench flow-place
 include $(wildcard mk/*.mk)
 include $(wildcard tests/unit/unit.mk)
 include $(wildcard tools/*.mk)
+
+# A level's own settings are read last, over the released ones.
+ifneq ($(LEVEL_SETTINGS),)
+include $(LEVEL_SETTINGS)
+endif

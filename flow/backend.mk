@@ -40,8 +40,22 @@ GATE_COMP_LIMIT      = 0.05
 # CLOCK ECO
 # After detailed routing, a gated branch or a leaf early by more than this
 # gets one buffer in front of its gate or leaf buffer.
-CLOCK_ECO_EARLY = 0.06
-CLOCK_ECO_CELL  = sg13g2_buf_1
+CLOCK_ECO_EARLY  = 0.06
+CLOCK_ECO_CELL   = sg13g2_buf_1
+CLOCK_ECO_BESIDE = 0
+CLOCK_ECO_PASSES = 1
+CLOCK_ECO_GATED_LEAVES = 1
+CLOCK_ECO_REFERENCE    = 0
+# A cell that goes after an early leaf, on its output, in place of
+# CLOCK_ECO_CELL in front of it. Empty keeps the cell in front.
+CLOCK_ECO_AFTER_CELL   =
+# Leaf cells that take another delay cell than CLOCK_ECO_CELL, as LEAF:DELAY.
+CLOCK_ECO_CELL_FOR =
+
+# ROOT DELAY
+# Clocks and the mean register arrival at the slow corner that a new tree
+# must reach, as the tree stage estimates it. Empty keeps the tree as built.
+CLOCK_ROOT_TARGET =
 
 # SHIFT BALANCE
 BALANCE_REFERENCE   = clk

@@ -351,6 +351,26 @@ proc balance_clock_root {reference clock corner} {
     $clock $reference $added $arrival $target]
 }
 
+# ROOT DELAY
+# Buffers at the clock port until the mean register arrival reaches the
+# target, so that a new tree keeps the insertion delay of another layout.
+proc delay_clock_root {clock target corner} {
+  set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set added 0
+  set arrival [register_mean $clock $corner]
+  while {$arrival < $target - $::env(BALANCE_TOLERANCE)} {
+    if {$added == $::env(BALANCE_MAX_BUFFERS)} {
+      error "$clock is still [expr {$target - $arrival}] ns short of $target ns after $added buffers"
+    }
+    insert_buffer -net [$port_net getName] -buffer_cell $::env(BALANCE_BUFFER) \
+      -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay
+    incr added
+    estimate_parasitics -placement
+    set arrival [register_mean $clock $corner]
+  }
+  puts [format "%s delayed at its root with %d buffers: %.3f ns against %.3f ns" $clock $added $arrival $target]
+}
+
 # SETUP REPAIR
 # The accumulator gain registers keep the margin that the functional ECO
 # needs, so their clock pins carry it as extra setup uncertainty while the
@@ -358,7 +378,7 @@ proc balance_clock_root {reference clock corner} {
 proc repair_setup {} {
   set clock_pins [get_pins -of_objects [get_cells -of_objects [recurrence_endpoints]] -filter "name == CLK"]
   set_clock_uncertainty -setup [expr {$::env(SETUP_UNCERTAINTY) + $::env(RECURRENCE_SLACK_MIN)}] $clock_pins
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_TOOL_ARGS)
 
   # Repair can leave chains of rebuffer cells on a side path that it then
   # fails on. Such chains are removed and the repair runs once more. The
@@ -381,7 +401,7 @@ proc repair_setup {} {
     puts "rebuffer cells in chains: [llength $chained]"
     if {[llength $chained] > 0} {
       remove_buffers {*}$chained
-      repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+      repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_TOOL_ARGS)
     }
   }
   unset_clock_uncertainty -setup $clock_pins

@@ -17,90 +17,151 @@ set reports [file join $::env(FLOW_OUT) route clock]
 file mkdir $reports
 set drc_report [file join $reports drc.rpt]
 
+# With CLOCK_ECO_BESIDE set, a new buffer stands next to the cell it feeds,
+# so that the long wire before it stays with the stronger driver and every
+# buffer adds about the same delay.
+proc place_beside {buffer inst} {
+  if {!$::env(CLOCK_ECO_BESIDE)} {
+    return
+  }
+  set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# Branches are judged against the mean arrival of the clock's registers
+# plus CLOCK_ECO_REFERENCE, which a layout with late gated branches sets
+# above 0.
+# A second pass, where CLOCK_ECO_PASSES asks for one, judges the branches
+# again on the wires that the first pass routed.
 read_extracted [file join $reports $design.detail.spef]
 set slow [lindex $::env(ROUTE_CORNERS) 0]
-set states {}
 set delayed {}
-foreach gate [[ord::get_db_block] getInsts] {
-  if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
-    continue
-  }
-  set clock [gate_clock $gate $slow]
-  if {$clock eq ""} {
-    continue
-  }
-  if {![dict exists $states $clock]} {
-    dict set states $clock [clock_state $clock $slow]
-  }
-  set late [gate_lateness $gate $slow [dict get [dict get $states $clock] mean]]
-  if {$late >= -$::env(CLOCK_ECO_EARLY)} {
-    continue
-  }
-  set name [$gate getName]
-  set pin [get_pins "[string map {[ \\[ ] \\]} $name]/$::env(CLOCK_GATE_INPUT)"]
-  set tag [string map {. _ [ _ ] _ \\ {}} $name]
-  insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_ECO_CELL) \
-    -buffer_name ${tag}_delay -net_name ${tag}_delay
-  lappend delayed $name
-  puts [format "gated branch of %s early by %.3f ns: one %s in front of its gate" \
-    $name [expr {-$late}] $::env(CLOCK_ECO_CELL)]
-}
-
-# Leaf buffers that drive flip-flops only
-foreach leaf [[ord::get_db_block] getInsts] {
-  if {![string match clkbuf_leaf_* [$leaf getName]]} {
-    continue
-  }
-  set times {}
-  set clock {}
-  foreach iterm [[[$leaf getFirstOutput] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set sink [$iterm getInst]
-    set found {}
-    if {[[$sink getMaster] isSequential] && [[$sink getMaster] getName] ni [list $::env(MACRO_MASTER) $::env(CLOCK_GATE_CELL)]} {
-      set found [clock_arrival [get_pins "[string map {[ \\[ ] \\]} [$sink getName]]/[[$iterm getMTerm] getName]"] $slow]
-    }
-    if {$found eq ""} {
-      set times {}
-      break
-    }
-    lassign $found clock time
-    lappend times $time
-  }
-  if {[llength $times] == 0} {
-    continue
-  }
-  if {![dict exists $states $clock]} {
-    dict set states $clock [clock_state $clock $slow]
-  }
-  set late [expr {[mean $times] - [dict get [dict get $states $clock] mean]}]
-  if {$late >= -$::env(CLOCK_ECO_EARLY)} {
-    continue
-  }
-  set name [$leaf getName]
-  insert_buffer -load_pins [get_pins $name/A] -buffer_cell $::env(CLOCK_ECO_CELL) \
-    -buffer_name ${name}_delay -net_name ${name}_delay
-  lappend delayed $name
-  puts [format "leaf %s early by %.3f ns: one %s in front of it" $name [expr {-$late}] $::env(CLOCK_ECO_CELL)]
-}
-
 set markers 0
 set antennas 0
-if {[llength $delayed] > 0} {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  detailed_route {*}[route_options $drc_report]
-  set antennas [check_antennas -report_file [file join $reports antenna.rpt]]
-  if {$antennas > 0} {
-    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-    check_placement -verbose
+for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
+  if {$pass > 1} {
+    read_extracted [file join $reports $design.pass$pass.spef]
+  }
+  set states {}
+  set changed {}
+  set suffix [expr {$pass == 1 ? "_delay" : "_delay$pass"}]
+
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+      continue
+    }
+    set clock [gate_clock $gate $slow]
+    if {$clock eq ""} {
+      continue
+    }
+    if {![dict exists $states $clock]} {
+      dict set states $clock [clock_state $clock $slow]
+    }
+    set late [gate_lateness $gate $slow [expr {[dict get [dict get $states $clock] mean] + $::env(CLOCK_ECO_REFERENCE)}]]
+    if {$late >= -$::env(CLOCK_ECO_EARLY)} {
+      continue
+    }
+    set name [$gate getName]
+    set pin [get_pins "[string map {[ \\[ ] \\]} $name]/$::env(CLOCK_GATE_INPUT)"]
+    set tag [string map {. _ [ _ ] _ \\ {}} $name]
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_ECO_CELL) \
+      -buffer_name ${tag}$suffix -net_name ${tag}$suffix]
+    place_beside $buffer $gate
+    lappend changed $name
+    puts [format "gated branch of %s early by %.3f ns: one %s in front of its gate" \
+      $name [expr {-$late}] $::env(CLOCK_ECO_CELL)]
+  }
+
+  # Leaf buffers that drive flip-flops only. Where CLOCK_ECO_GATED_LEAVES
+  # is 0, leaves behind a clock gate move only with their gate, since a
+  # delay cell in front of one of them lightens the gate's load and moves
+  # the others earlier.
+  foreach leaf [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} {
+      continue
+    }
+    if {!$::env(CLOCK_ECO_GATED_LEAVES)} {
+      set gated 0
+      foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+          set gated 1
+        }
+      }
+      if {$gated} {
+        continue
+      }
+    }
+    set times {}
+    set clock {}
+    foreach iterm [[[$leaf getFirstOutput] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      set found {}
+      if {[[$sink getMaster] isSequential] && [[$sink getMaster] getName] ni [list $::env(MACRO_MASTER) $::env(CLOCK_GATE_CELL)]} {
+        set found [clock_arrival [get_pins "[string map {[ \\[ ] \\]} [$sink getName]]/[[$iterm getMTerm] getName]"] $slow]
+      }
+      if {$found eq ""} {
+        set times {}
+        break
+      }
+      lassign $found clock time
+      lappend times $time
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    if {![dict exists $states $clock]} {
+      dict set states $clock [clock_state $clock $slow]
+    }
+    set late [expr {[mean $times] - [dict get [dict get $states $clock] mean] - $::env(CLOCK_ECO_REFERENCE)}]
+    if {$late >= -$::env(CLOCK_ECO_EARLY)} {
+      continue
+    }
+    set name [$leaf getName]
+    set cell $::env(CLOCK_ECO_CELL)
+    foreach pair $::env(CLOCK_ECO_CELL_FOR) {
+      lassign [split $pair :] leaf_cell delay_cell
+      if {[[$leaf getMaster] getName] eq $leaf_cell} {
+        set cell $delay_cell
+      }
+    }
+    if {$::env(CLOCK_ECO_AFTER_CELL) ne ""} {
+      set cell $::env(CLOCK_ECO_AFTER_CELL)
+      set buffer [insert_buffer -net [[$leaf getFirstOutput] getNet] -buffer_cell $cell \
+        -buffer_name ${name}$suffix -net_name ${name}$suffix]
+      set where after
+    } else {
+      set buffer [insert_buffer -load_pins [get_pins $name/A] -buffer_cell $cell \
+        -buffer_name ${name}$suffix -net_name ${name}$suffix]
+      set where "in front of"
+    }
+    place_beside $buffer $leaf
+    lappend changed $name
+    puts [format "leaf %s early by %.3f ns: one %s %s it" $name [expr {-$late}] $cell $where]
+  }
+
+  if {[llength $changed] > 0} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
     detailed_route {*}[route_options $drc_report]
     set antennas [check_antennas -report_file [file join $reports antenna.rpt]]
+    if {$antennas > 0} {
+      repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+      check_placement -verbose
+      detailed_route {*}[route_options $drc_report]
+      set antennas [check_antennas -report_file [file join $reports antenna.rpt]]
+    }
+    set markers [drc_markers $drc_report]
   }
-  set markers [drc_markers $drc_report]
+  lappend delayed {*}$changed
+  if {[llength $changed] == 0} {
+    break
+  }
 }
 
 set summary [open [file join $reports route.rpt] w]

@@ -203,11 +203,18 @@ proc recurrence_endpoints {} {
 # The recurrence keeps a margin for the functional ECO that the functional
 # constraints do not carry. Placement and repair work against a bound that
 # much shorter than the clock, and the bound is lifted before any report.
+# A level with no margin sets none.
 proc bound_recurrence {} {
+  if {$::env(RECURRENCE_SLACK_MIN) == 0} {
+    return
+  }
   set period [get_property [get_clocks $::env(RECURRENCE_CLOCK)] period]
   set_max_delay [expr {$period - $::env(RECURRENCE_SLACK_MIN)}] -to [recurrence_endpoints]
 }
 
 proc lift_recurrence_bound {} {
+  if {$::env(RECURRENCE_SLACK_MIN) == 0} {
+    return
+  }
   unset_path_exceptions -to [recurrence_endpoints] -setup
 }

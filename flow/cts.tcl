@@ -81,6 +81,13 @@ for {set pass 1} {$pass <= $::env(GATE_LIFT_PASSES)} {incr pass} {
   estimate_parasitics -placement
 }
 
+# ROOT DELAY
+# CLOCK_ROOT_TARGET gives clocks and their mean register arrival at the slow
+# corner, in the placement estimate of this stage.
+foreach {clock target} $::env(CLOCK_ROOT_TARGET) {
+  delay_clock_root $clock $target $slow
+}
+
 # SHIFT BALANCE
 foreach clock $::env(BALANCE_CLOCKS) {
   balance_clock_root $::env(BALANCE_REFERENCE) $clock $slow

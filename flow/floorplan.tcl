@@ -43,6 +43,13 @@ set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATIO
 set ratio $::env(CORE_WIDTH_RATIO)
 set rows [expr {round(sqrt($core_area / $ratio) / $row_height)}]
 set sites [expr {round($ratio * $rows * $row_height / $site_width)}]
+
+# A level that keeps a released outline gives its core in um instead.
+if {$::env(FIXED_CORE) ne ""} {
+  lassign $::env(FIXED_CORE) width height
+  set sites [expr {round([dbu $width] / double($site_width))}]
+  set rows [expr {round([dbu $height] / double($row_height))}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -73,6 +80,13 @@ for {set step 0} {$step < 64} {incr step} {
 }
 if {$step == 64 || 2 * ($core_height + 2 * $margin_y) != $core_width + 2 * $margin_x} {
   error "no die twice as wide as tall on the grid for a core of $core_width x $core_height"
+}
+
+if {$::env(FIXED_DIE) ne ""} {
+  lassign $::env(FIXED_DIE) width height
+  if {[dbu $width] != $core_width + 2 * $margin_x || [dbu $height] != $core_height + 2 * $margin_y} {
+    error "die [microns [expr {$core_width + 2 * $margin_x}]] x [microns [expr {$core_height + 2 * $margin_y}]] um is not the fixed $width x $height um"
+  }
 }
 
 initialize_floorplan -site $::env(SITE_NAME) \

@@ -52,6 +52,81 @@ if {[info exists region]} {
   odb::dbRegion_destroy $region
 }
 
+# RESET ROOT
+# The synchronizer named by RESET_ROOT and the bypass mux after it move to
+# the middle of the registers that the reset reaches, so that the buffer
+# tree that repair builds for it starts there and not at the block's edge.
+# A point on a macro moves down or up to the nearest free row.
+if {[llength $::env(RESET_ROOT)] > 0} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(RESET_ROOT) {
+      if {[string match $pattern [$inst getName]]} {
+        lappend roots $inst
+      }
+    }
+  }
+  if {[llength $roots] == 0} {
+    error "no cell matches RESET_ROOT $::env(RESET_ROOT)"
+  }
+  set widest NULL
+  set widest_loads 0
+  foreach root $roots {
+    foreach sink [[[$root getFirstOutput] getNet] getITerms] {
+      set output [[$sink getInst] getFirstOutput]
+      if {[$sink isInputSignal] && $output != "NULL" && [$output getNet] != "NULL"} {
+        set loads [llength [[$output getNet] getITerms]]
+        if {$loads > $widest_loads} {
+          set widest [$sink getInst]
+          set widest_loads $loads
+        }
+      }
+    }
+  }
+  # Loads are counted through the buffers that synthesis put on the net.
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set nets [list [[$widest getFirstOutput] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set inst [$sink getInst]
+      if {[string match *_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+        continue
+      }
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set halo [dbu $::env(MACRO_HALO)]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    dict for {name macro} [macro_plan] {
+      set box [[dict get $macro inst] getBBox]
+      if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+        set low [expr {[$box yMin] - 2 * $halo}]
+        set high [expr {[$box yMax] + 2 * $halo}]
+        set y [expr {$y - $low < $high - $y ? $low : $high}]
+      }
+    }
+  }
+  foreach inst [concat $roots [list $widest]] {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  }
+  puts [format "reset root: %s and %s moved to %.1f %.1f, the middle of %d loads" \
+          [join [lmap inst $roots {$inst getName}] ", "] [$widest getName] [microns $x] [microns $y] $count]
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

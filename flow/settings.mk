@@ -20,6 +20,9 @@ FLOW_THREADS  = 4
 CORE_UTILIZATION = 52
 CORE_WIDTH_RATIO = 2
 DIE_MARGIN       = 10
+# A level that keeps a released outline gives core and die in um.
+FIXED_CORE       =
+FIXED_DIE        =
 SITE_NAME        = CoreSite
 MACRO_MASTER     = RM_IHPSG13_2P_256x32_c2_bm_bist
 MACRO_GAP        = 25
@@ -66,6 +69,8 @@ PLACE_OVERFLOW      = 0.10
 PLACE_TIMING_DRIVEN = 1
 PLACE_SEED          = 1
 PLACE_WEST_UNITS    = u_envelope.* u_bridge.* u_regs.*
+# Cells of a reset synchronizer that go to the middle of their loads.
+RESET_ROOT          =
 
 # SPARES
 # Each group holds the cells that the trial synthesis of the patched
@@ -80,6 +85,8 @@ SPARE_NEAR  = u_band0*u_tap0*u_acc* u_band0*u_tap1*u_acc* u_band1*u_tap0*u_acc* 
 SPARE_BITS  = write_data*
 SPARE_WORDS = 2
 SPARE_DENSITY = 0.5
+# Columns and rows of generic groups over the core, each of SPARE_CELLS.
+SPARE_GRID  =
 
 # DETAILED PLACEMENT AND TIMING
 PLACE_REPAIR_OPTIONS = -skip_pin_swap

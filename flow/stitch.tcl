@@ -117,6 +117,67 @@ foreach pattern $::env(SPARE_NEAR) {
   incr group_index
 }
 
+# GENERIC SPARES
+# A level with no named change gets SPARE_GRID columns and rows of small
+# groups over the core instead. A group whose point falls on a macro or its
+# halo moves to the nearest edge of it, up or down into the channel.
+if {[llength $::env(SPARE_GRID)] == 2} {
+  lassign $::env(SPARE_GRID) columns grid_rows
+  set core [$block getCoreArea]
+  set halo [dbu $::env(MACRO_HALO)]
+  set reach [dbu 10.0]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
+      set box [$inst getBBox]
+      lappend blocked [list [expr {[$box xMin] - $halo - $reach}] [expr {[$box yMin] - $halo - $reach}] \
+                            [expr {[$box xMax] + $halo + $reach}] [expr {[$box yMax] + $halo + $reach}]]
+    }
+  }
+  for {set row 0} {$row < $grid_rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {round([$core xMin] + ($column + 0.5) * [$core dx] / double($columns))}]
+      set y [expr {round([$core yMin] + ($row + 0.5) * [$core dy] / double($grid_rows))}]
+      foreach box $blocked {
+        lassign $box lx ly ux uy
+        if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+          set y [expr {$y - $ly < $uy - $y && $ly > [$core yMin] + $reach ? $ly : $uy}]
+        }
+      }
+      set y [expr {min(max($y, [$core yMin] + $reach), [$core yMax] - $reach)}]
+      set inputs {}
+      set spares {}
+      set index 0
+      foreach cell $cells {
+        set spare [odb::dbInst_create $block [find_master $cell] "spare_${group_index}_$index"]
+        set offset [expr {($index % 4 - 1.5) * [dbu 6.0]}]
+        place_near $spare [expr {round($x + $offset)}] [expr {round($y + ($index / 4 - 1) * $row_height)}]
+        lappend spares $spare
+        foreach iterm [$spare getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+          }
+        }
+        incr index
+      }
+      set tie_index 0
+      foreach group [tie_groups $inputs] {
+        set tie [make_tie "spare_${group_index}_tie_$tie_index" 0 $group]
+        lassign [center [[lindex $group 0] getInst]] tie_x tie_y
+        place_near $tie $tie_x $tie_y
+        incr tie_index
+      }
+      foreach inst $spares {
+        $inst setDoNotTouch 1
+      }
+      puts [format "spare group %d: %d cells and %d tie cells around %.1f %.1f" $group_index \
+              [llength $cells] $tie_index [microns $x] [microns $y]]
+      incr spare_count [llength $cells]
+      incr group_index
+    }
+  }
+}
+
 # CLOCK DOMAINS
 proc clock_source {iterm} {
   set net [$iterm getNet]

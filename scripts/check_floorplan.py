@@ -195,7 +195,9 @@ class Report:
 
 
 def run(args):
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     sizes, sites, pin_rects, uses = read_lefs(args.lef)
     start = read_def(args.floorplan, placed=False)
     placed = read_def(args.placed)
@@ -203,7 +205,7 @@ def run(args):
 
     def setting(name, kind=str):
         if name not in settings:
-            raise InputError(f"{args.settings}: no {name}")
+            raise InputError(f"{' '.join(args.settings)}: no {name}")
         return kind(settings[name])
 
     macro_master = setting("MACRO_MASTER")
@@ -231,6 +233,17 @@ def run(args):
     report.check("core outline", abs(ratio / wanted - 1) <= RATIO_TOLERANCE and start["die"] == die,
                  f"core {core_width:.2f} x {core_height:.2f} um, width {ratio:.3f} times height")
     die_width, die_height = die[2] - die[0], die[3] - die[1]
+    # The rows fill the core but for less than one row at the top and bottom.
+    fixed_core, fixed_die = settings.get("FIXED_CORE", "").split(), settings.get("FIXED_DIE", "").split()
+    if fixed_core or fixed_die:
+        if len(fixed_core) != 2 or len(fixed_die) != 2:
+            raise InputError("FIXED_CORE and FIXED_DIE need a width and a height each")
+        core_fixed = [float(value) for value in fixed_core]
+        die_fixed = [float(value) for value in fixed_die]
+        report.check("fixed outline", abs(die_width - die_fixed[0]) < 1e-6 and abs(die_height - die_fixed[1]) < 1e-6
+                     and abs(core_width - core_fixed[0]) < 1e-6 and 0 <= core_fixed[1] - core_height < row_height,
+                     f"rows {core_width:.2f} x {core_height:.2f} um and die {die_width:.2f} x {die_height:.2f} um "
+                     f"against a core of {' x '.join(fixed_core)} and a die of {' x '.join(fixed_die)} um")
     margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
     report.check("die outline", round(die_width * units) == round(wanted * die_height * units)
                  and min(margins) >= setting("DIE_MARGIN", float) - 1e-6,
@@ -470,7 +483,7 @@ def run(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="settings files, later ones over earlier")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--chains", required=True)
