@@ -43,8 +43,19 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# SETUP MARGIN
+# A level may ask synthesis for setup slack past its clock on every register, for what layout and fill take later.
+if {[info exists ::env(SYNTH_SETUP_MARGIN)] && $::env(SYNTH_SETUP_MARGIN) > 0} {
+    puts "setup margin of $::env(SYNTH_SETUP_MARGIN) ns on every register"
+    set_path_margin $::env(SYNTH_SETUP_MARGIN) -setup -to [all_registers -data_pins]
+}
+
 # RECURRENCE MARGIN
-# Each accumulator's gain register must keep 2.5 ns of setup slack for the leakage step of the ECO. Synthesis asks for 3.0 ns on it alone, which leaves 0.5 ns for the wires and skew that layout adds.
+# Each accumulator's gain register must keep 2.5 ns of setup slack for the leakage step of the ECO. Synthesis asks for 3.0 ns on it alone, which leaves 0.5 ns for the wires and skew that layout adds. The speed grade has the step in its RTL and keeps only the 0.5 ns.
+set recurrence_margin 3.0
+if {[info exists ::env(RECURRENCE_MARGIN)]} {
+    set recurrence_margin $::env(RECURRENCE_MARGIN)
+}
 proc gain_registers {} {
     set found {}
     foreach cell [get_cells -quiet -hierarchical *write_data*] {
@@ -56,8 +67,8 @@ proc gain_registers {} {
 }
 set gain_registers [gain_registers]
 puts "recurrence margin on [llength $gain_registers] gain register bits"
-if {[llength $gain_registers]} {
-    set_path_margin 3.0 -setup -to $gain_registers
+if {[llength $gain_registers] && $recurrence_margin > 0} {
+    set_path_margin $recurrence_margin -setup -to $gain_registers
 }
 
 # SYNTHESIS
