@@ -5,7 +5,8 @@
 FILL_ROOT      ?= $(BUILD)/fill
 FILL_FROM_base ?= $(BUILD)/flow/final/$(TOP)
 FILL_FROM_eco  ?= $(ECO_OUT)/final/$(TOP)
-FILL_REVISIONS  = base eco
+FILL_FROM_fast ?= $(FAST_DIR)/flow/final/$(TOP)
+FILL_REVISIONS  = base eco fast
 FILL_THREADS    = 4
 FILL_LAYERS     = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 FILL_FRONT      = Activ GatPoly
@@ -74,10 +75,10 @@ FILL_ENV = DESIGN=$(TOP) FILL_THREADS=$(FILL_THREADS) FILL_LAYERS='$(FILL_LAYERS
            FILL_MACRO_LAYERS='$(FILL_MACRO_LAYERS)' FILL_MACRO_CLEARANCE=$(FILL_MACRO_CLEARANCE) FILL_KEEPOUT=$(FILL_KEEPOUT) \
            FILL_KEEPOUT_ADJACENT=$(FILL_KEEPOUT_ADJACENT)
 
-.PHONY: fill fill-base fill-eco fill-fault fill-inputs
+.PHONY: fill fill-base fill-eco fill-fast fill-fault fill-inputs
 fill-inputs:
 
-fill: fill-base fill-eco
+fill: fill-base fill-eco fill-fast
 
 define fill_revision
 # STAMP

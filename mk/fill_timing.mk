@@ -27,6 +27,9 @@ FILL_TIMING_SIGNOFF_base  ?= $(BUILD)/signoff/$(TOP)
 FILL_TIMING_UNFILLED_eco  ?= $(BUILD)/eco/final/$(TOP).def
 FILL_TIMING_GROUNDED_eco  ?= $(BUILD)/fill/eco/grounded.def
 FILL_TIMING_SIGNOFF_eco   ?= $(BUILD)/signoff/$(TOP)_eco
+FILL_TIMING_UNFILLED_fast ?= $(FAST_DIR)/flow/final/$(TOP).def
+FILL_TIMING_GROUNDED_fast ?= $(BUILD)/fill/fast/grounded.def
+FILL_TIMING_SIGNOFF_fast  ?= $(BUILD)/signoff/$(TOP)_fast
 
 # Sign-off reads the platform's copy of the cell Liberty and the kit's
 # SRAM view. Its fast corner pairs the cells at -40 C with the SRAM at -55 C.
@@ -40,6 +43,7 @@ FILL_TIMING_LIBS_fast_1p32V_m40C  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32
 FILL_TIMING_LIBS_slow             = $(SLOW_LIBS)
 FILL_TIMING_LIBS_fast             = $(FAST_LIBS)
 FILL_TIMING_SDC_func              = $(SDC)
+FILL_TIMING_SDC_func_fast         = $(FAST_SDC)
 FILL_TIMING_SDC_shift             = $(SHIFT_SDC)
 
 # The flow's slow and fast Liberty are compared with sign-off's at its slow
@@ -55,7 +59,7 @@ fill-timing-value = $(FILL_TIMING_$(1)_$(2))
 
 .PRECIOUS: $(FILL_TIMING_DIR)/%/extract.sha256 $(FILL_TIMING_DIR)/%/timing.sha256 $(FILL_TIMING_DIR)/%/signoff.sha256 $(FILL_TIMING_DIR)/%/capacitance.rpt $(FILL_TIMING_DIR)/%/timing.done \
            $(FILL_TIMING_DIR)/%/fill_timing.csv
-.PHONY: fill-timing fill-timing-base fill-timing-eco fill-timing-check fill-timing-fault fill-timing-inputs
+.PHONY: fill-timing fill-timing-base fill-timing-eco fill-timing-fast fill-timing-check fill-timing-fault fill-timing-inputs
 fill-timing-inputs:
 
 # STAMPS
@@ -77,7 +81,7 @@ $(FILL_TIMING_DIR)/%/timing.sha256: fill-timing-inputs
 	@mkdir -p $(@D)
 	@{ echo 'FILL_TIMING_MODES=$(FILL_TIMING_MODES) FILL_TIMING_FLOW_CORNERS=$(FILL_TIMING_FLOW_CORNERS)'; \
 	   echo 'RECURRENCE_ENDPOINTS=$(RECURRENCE_ENDPOINTS) RECURRENCE_REGISTERS=$(RECURRENCE_REGISTERS)'; \
-	   sha256sum $(SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl \
+	   sha256sum $(SDC) $(FAST_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl \
 	     $(sort $(foreach corner,$(FILL_TIMING_CORNERS) slow fast,$(FILL_TIMING_LIBS_$(corner)))); \
 	 } > $@.new || { rm -f $@.new; echo "fill-timing: an input of $* is missing"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -161,7 +165,7 @@ $(FILL_TIMING_DIR)/%/timing.done: $(FILL_TIMING_DIR)/%/capacitance.rpt $(FILL_TI
 	    fast) libs='$(FILL_TIMING_LIBS_fast)';; \
 	    *) echo "fill-timing: no Liberty for $$corner" >&2; exit 1;; \
 	  esac; \
-	  case $$mode in func) sdc=$(FILL_TIMING_SDC_func);; shift) sdc=$(FILL_TIMING_SDC_shift);; \
+	  case $$mode in func) sdc=$(or $(FILL_TIMING_SDC_func_$*),$(FILL_TIMING_SDC_func));; shift) sdc=$(FILL_TIMING_SDC_shift);; \
 	    *) echo "fill-timing: no SDC for $$mode" >&2; exit 1;; esac; \
 	  printf '%s\0' "$$name" "$$mode" "$$spef" "$$libs" "$$sdc"; \
 	done < $(@D)/sessions.txt > $(@D)/sessions.args || exit 1; \
@@ -205,17 +209,18 @@ $(FILL_TIMING_DIR)/%/fill_timing.csv: $(FILL_TIMING_DIR)/%/timing.done $(FILL_TI
 	@test -s $@
 
 # The corner SPEFs with fill, for the hand-off's timing views
-.PHONY: fill-extract-base fill-extract-eco
-fill-extract-base fill-extract-eco: fill-extract-%: $(FILL_TIMING_DIR)/%/capacitance.rpt
+.PHONY: fill-extract-base fill-extract-eco fill-extract-fast
+fill-extract-base fill-extract-eco fill-extract-fast: fill-extract-%: $(FILL_TIMING_DIR)/%/capacitance.rpt
 
-fill-timing-base fill-timing-eco: fill-timing-%: $(FILL_TIMING_DIR)/%/fill_timing.csv
+fill-timing-base fill-timing-eco fill-timing-fast: fill-timing-%: $(FILL_TIMING_DIR)/%/fill_timing.csv
 	@cat $(FILL_TIMING_DIR)/$*/spef_match.rpt | sed 's/^/SPEF without fill against sign-off, /'
 	@cat $(FILL_TIMING_DIR)/$*/runtime_extraction.txt $(FILL_TIMING_DIR)/$*/runtime_timing.txt
 
-fill-timing: fill-timing-base fill-timing-eco
+fill-timing: fill-timing-base fill-timing-eco fill-timing-fast
 
 fill-timing-check: fill-timing
-	@python3 scripts/fill_timing_table.py check $(FILL_TIMING_DIR)/base/fill_timing.csv $(FILL_TIMING_DIR)/eco/fill_timing.csv
+	@python3 scripts/fill_timing_table.py check $(FILL_TIMING_DIR)/base/fill_timing.csv $(FILL_TIMING_DIR)/eco/fill_timing.csv \
+	  $(FILL_TIMING_DIR)/fast/fill_timing.csv
 
 # FAULTS
 # Each bad input must fail its check: the grounded DEF without its fill net

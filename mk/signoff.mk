@@ -1,27 +1,31 @@
 # SIGN-OFF
-# Rebuilds both revisions to GDS with their fill, the base and its
-# functional ECO, runs the sign-off command on each in turn, then every own
-# script on both layouts and the timing with fill, and fails if any of them
-# failed. SIGNOFF_ARGS takes --record.
-SIGNOFF_OUT     ?= $(BUILD)/signoff/$(TOP)
-SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/$(TOP)_eco
-SIGNOFF_ARGS    ?=
+# Rebuilds the three levels to GDS with their fill, the base, its
+# functional ECO and the speed grade, runs the sign-off command on each in
+# turn, then every own script on each layout and the timing with fill, and
+# fails if any of them failed. SIGNOFF_ARGS takes --record.
+SIGNOFF_OUT      ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_ECO_OUT  ?= $(BUILD)/signoff/$(TOP)_eco
+SIGNOFF_FAST_OUT ?= $(BUILD)/signoff/$(TOP)_fast
+SIGNOFF_ARGS     ?=
 
-.PHONY: signoff signoff-scripts signoff-eco-scripts
+.PHONY: signoff signoff-scripts signoff-eco-scripts signoff-fast-scripts
 
-signoff: flow-final eco-src leakage-layout leakage-gds leakage-synth fill-base fill-eco
+signoff: flow-final eco-src leakage-layout leakage-gds leakage-synth fast-final fill-base fill-eco fill-fast
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j 8 --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts || status=1; \
+	signoff run signoff/$(TOP)_fast.toml -j 8 --out $(SIGNOFF_FAST_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts signoff-fast-scripts || status=1; \
 	$(MAKE) --no-print-directory fill-timing-check FILL_TIMING_SIGNOFF_base=$(SIGNOFF_OUT) \
-	  FILL_TIMING_SIGNOFF_eco=$(SIGNOFF_ECO_OUT) || status=1; \
+	  FILL_TIMING_SIGNOFF_eco=$(SIGNOFF_ECO_OUT) FILL_TIMING_SIGNOFF_fast=$(SIGNOFF_FAST_OUT) || status=1; \
 	exit $$status
 
 signoff-scripts: check-floorplan check-supplies checks checks-placed clock-report
 
 signoff-eco-scripts: leakage-equivalence leakage-clock-report leakage-clock-wires leakage-frozen-grid leakage-recurrence \
                      leakage-scan-shift
+
+signoff-fast-scripts: fast-scripts
 
 # The power feeds follow the TopMetal1 straps of the routed layout. Run this
 # after a change of outline or grid, and commit the result.
@@ -34,7 +38,7 @@ power-sources: flow-final
 # its verdict, checks and figures. Without a sign-off run this fails.
 .PHONY: handoff-reports
 handoff-reports:
-	@for level in base:$(SIGNOFF_OUT) eco:$(SIGNOFF_ECO_OUT); do \
+	@for level in base:$(SIGNOFF_OUT) eco:$(SIGNOFF_ECO_OUT) fast:$(SIGNOFF_FAST_OUT); do \
 	  folder=$(BUILD)/handoff/$${level%%:*}; report=$${level#*:}/report.json; \
 	  test -s $$report || { echo "handoff-reports: no $$report"; exit 1; }; \
 	  test -d $$folder || { echo "handoff-reports: no $$folder, run make handoff first"; exit 1; }; \

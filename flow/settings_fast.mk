@@ -1,0 +1,48 @@
+# SPEED GRADE
+# Settings of the 160 MHz level over the released ones. The make targets of
+# the level read this file last, so only what differs is given here.
+
+# FLOORPLAN
+# The released die and core, so that the level drops into the same slot.
+FIXED_CORE = 2403.84 1202.04
+FIXED_DIE  = 2446.08 1223.04
+
+# SPARES
+# A generic provision for a later metal-only change: 32 groups of 12 cells
+# of the types the netlist uses most, about 1% of the cells.
+SPARE_NEAR  =
+SPARE_GRID  = 8 4
+SPARE_CELLS = sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 sg13g2_xnor2_1:1 \
+              sg13g2_inv_1:1 sg13g2_mux2_1:1 sg13g2_a22oi_1:1 sg13g2_nand3_1:1 sg13g2_buf_2:1
+
+# RESET TREE
+# Recovery of the clk-domain reset is tight at 6.25 ns, so its synchronizer
+# starts the tree from the middle of the block.
+RESET_ROOT = u_clk_reset.stage*
+
+# RECURRENCE
+# The step is in the RTL, so no margin is kept for a later change.
+RECURRENCE_SLACK_MIN = 0
+
+# CLOCK TREE
+# The chip balances its clock to the released insertion delay (clk mean
+# 2.038 ns at the slow corner on extracted wires). The tree stage's estimate
+# read 0.065 ns over the extracted figure on the level's first layout.
+CLOCK_ROOT_TARGET = clk 2.10
+
+# CLOCK ECO
+# A delay buffer in front of a leaf added from 0.06 to 0.18 ns on the level's
+# first layouts, the most where it drove a leaf of the largest size, and in
+# front of one leaf behind a clock gate it moved the gate's other leaves up
+# to 0.035 ns earlier, since it lightened the gate's load. A buffer after
+# the leaf, beside it, adds 0.076 to 0.121 ns (median 0.088) and leaves the
+# leaf's driver as it was, so a leaf early by more than 0.05 ns gets one.
+# Gated branches still come out up to 0.095 ns late, so the others are
+# judged against the mean plus 0.02 ns. The clock report read leaves up to
+# 0.02 ns earlier than the stage's own figures, so a second pass judges
+# them again on the wires that the first routed.
+CLOCK_ECO_EARLY      = 0.05
+CLOCK_ECO_AFTER_CELL = sg13g2_buf_8
+CLOCK_ECO_BESIDE     = 1
+CLOCK_ECO_REFERENCE  = 0.02
+CLOCK_ECO_PASSES     = 2
