@@ -14,8 +14,9 @@ LAYPNR    ?= laypnr
 PYTHON    ?= python3
 PIN_ORDER ?= flow/pin_order.tsv
 
-# Both revisions are handed off: the base from the flow's final stage and
-# the functional ECO from its own final stage, each into a folder of its own.
+# Three levels are handed off, each into a folder of its own: the base from
+# the flow's final stage, the functional ECO from its own final stage and
+# the speed grade from its flow's final stage, with its own constraints.
 # The GDS is the fill stage's, and the timing views and SPEFs are those of
 # each corner's extraction with that fill.
 HANDOFF_ROOT     := $(BUILD)/handoff
@@ -39,11 +40,16 @@ HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(cor
                  $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).def \
                  $(HANDOFF_OUT)/$(TOP)_pin_order.tsv
 
-.PHONY: handoff handoff-views check-handoff check-handoff-fault
+.PHONY: handoff handoff-released handoff-fast handoff-views check-handoff check-handoff-fault
 
-handoff: flow-final leakage-layout leakage-gds fill-base fill-eco fill-extract-base fill-extract-eco
+handoff: handoff-released handoff-fast
+
+handoff-released: flow-final leakage-layout leakage-gds fill-base fill-eco fill-extract-base fill-extract-eco
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(BUILD)/eco/final HANDOFF_REVISION=eco
+
+handoff-fast: fast-final fill-fast fill-extract-fast
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(FAST_DIR)/flow/final HANDOFF_REVISION=fast SDC=$(FAST_SDC)
 
 handoff-views: $(HANDOFF_VIEWS)
 	@echo "hand-off views of $(HANDOFF_FROM) in $(HANDOFF_OUT)"
