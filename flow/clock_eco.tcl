@@ -9,6 +9,12 @@ source [file join [file dirname [info script]] backend.tcl]
 # registers are early by as much. Only the new buffers and the nets they
 # split are routed again.
 
+# CLOCK_ECO_CORNERS can name the corners of this stage alone. With the fast
+# corner loaded too, the arrivals behind some clock gates read up to
+# 0.07 ns off the clock report's, which times one corner a session.
+if {$::env(CLOCK_ECO_CORNERS) ne ""} {
+  set ::env(ROUTE_CORNERS) $::env(CLOCK_ECO_CORNERS)
+}
 open_corners route/detail
 read_built_constraints
 set_dont_use $::env(DONT_USE)
@@ -20,6 +26,31 @@ set drc_report [file join $reports drc.rpt]
 # With CLOCK_ECO_BESIDE set, a new buffer stands next to the cell it feeds,
 # so that the long wire before it stays with the stronger driver and every
 # buffer adds about the same delay.
+# A clock gate or leaf late by more than CLOCK_ECO_LATE in the first pass
+# moves onto the input net of the tree buffer that drives it, where that
+# net has room, and the next pass judges it again. A tree buffer that fed
+# it alone is taken out, so the net above keeps its number of loads.
+proc lift_input {iterm} {
+  set old_net [$iterm getNet]
+  set driver [tree_driver $old_net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set parent [[$driver findITerm A] getNet]
+  set loads [llength [lmap load [$parent getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
+  set alone [expr {[llength [$old_net getITerms]] == 2}]
+  if {!$alone && $loads >= $::env(CTS_CLUSTER_SIZE)} {
+    return ""
+  }
+  $iterm disconnect
+  $iterm connect $parent
+  if {$alone} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+  }
+  return [$parent getName]
+}
+
 proc place_beside {buffer inst} {
   if {!$::env(CLOCK_ECO_BESIDE)} {
     return
@@ -46,6 +77,7 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
   }
   set states {}
   set changed {}
+  set lifts {}
   set suffix [expr {$pass == 1 ? "_delay" : "_delay$pass"}]
 
   foreach gate [[ord::get_db_block] getInsts] {
@@ -60,6 +92,11 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
       dict set states $clock [clock_state $clock $slow]
     }
     set late [gate_lateness $gate $slow [expr {[dict get [dict get $states $clock] mean] + $::env(CLOCK_ECO_REFERENCE)}]]
+
+    if {$pass == 1 && $::env(CLOCK_ECO_LATE) > 0 && $late > $::env(CLOCK_ECO_LATE)} {
+      lappend lifts [list "gated branch of [$gate getName]" [$gate findITerm $::env(CLOCK_GATE_INPUT)] $late]
+      continue
+    }
     if {$late >= -$::env(CLOCK_ECO_EARLY)} {
       continue
     }
@@ -118,10 +155,14 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
       dict set states $clock [clock_state $clock $slow]
     }
     set late [expr {[mean $times] - [dict get [dict get $states $clock] mean] - $::env(CLOCK_ECO_REFERENCE)}]
+    set name [$leaf getName]
+    if {$pass == 1 && $::env(CLOCK_ECO_LATE) > 0 && $late > $::env(CLOCK_ECO_LATE)} {
+      lappend lifts [list "leaf $name" [$leaf findITerm A] $late]
+      continue
+    }
     if {$late >= -$::env(CLOCK_ECO_EARLY)} {
       continue
     }
-    set name [$leaf getName]
     set cell $::env(CLOCK_ECO_CELL)
     foreach pair $::env(CLOCK_ECO_CELL_FOR) {
       lassign [split $pair :] leaf_cell delay_cell
@@ -142,6 +183,17 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
     place_beside $buffer $leaf
     lappend changed $name
     puts [format "leaf %s early by %.3f ns: one %s %s it" $name [expr {-$late}] $cell $where]
+  }
+
+  # The late ones move only once every branch has been judged, since a
+  # moved input leaves its new net's extracted load behind.
+  foreach lift $lifts {
+    lassign $lift what iterm late
+    set moved [lift_input $iterm]
+    if {$moved ne ""} {
+      lappend changed [[$iterm getInst] getName]
+    }
+    puts [format "%s late by %.3f ns: %s" $what $late [expr {$moved eq "" ? "no room above it" : "moved up onto $moved"}]]
   }
 
   if {[llength $changed] > 0} {

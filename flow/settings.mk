@@ -46,6 +46,8 @@ SCAN_HOP_LIMIT   = 60
 # First stages of the synchronizers by instance name. No chain may end on one.
 SCAN_SYNC        = *_sync?meta* *_reset?stage1*
 SCAN_CHAIN_FILE  = $(FLOW_OUT)/scan_chains.tsv
+# Registers that no chain may end on, beyond the synchronizers.
+SCAN_END_AVOID   =
 
 # GRID
 GRID_RAIL_WIDTH   = 0.44

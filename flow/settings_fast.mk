@@ -7,6 +7,12 @@
 FIXED_CORE = 2403.84 1202.04
 FIXED_DIE  = 2446.08 1223.04
 
+# SCAN
+# A chain of the level's first layout ended on an output sample register,
+# which has a reset but takes its data from registers without one, so
+# scan_out was unknown after reset in functional mode.
+SCAN_END_AVOID = *u_act.out_i* *u_act.out_q*
+
 # SPARES
 # A generic provision for a later metal-only change: 32 groups of 12 cells
 # of the types the netlist uses most, about 1% of the cells.
@@ -25,10 +31,12 @@ RESET_ROOT = u_clk_reset.stage*
 RECURRENCE_SLACK_MIN = 0
 
 # CLOCK TREE
-# The chip balances its clock to the released insertion delay (clk mean
-# 2.038 ns at the slow corner on extracted wires). The tree stage's estimate
-# read 0.065 ns over the extracted figure on the level's first layout.
-CLOCK_ROOT_TARGET = clk 2.10
+# The chip balances its clocks to the released insertion delays (means of
+# 2.038 ns for clk and 2.065 ns for pclk at the slow corner on extracted
+# wires). The tree stage's estimate read 0.065 ns over the extracted figure
+# on the level's first layout, and pclk balanced to clk alone ended 0.103 ns
+# early.
+CLOCK_ROOT_TARGET = clk 2.10 pclk 2.13
 
 # CLOCK ECO
 # A delay buffer in front of a leaf added from 0.06 to 0.18 ns on the level's
@@ -46,3 +54,12 @@ CLOCK_ECO_AFTER_CELL = sg13g2_buf_8
 CLOCK_ECO_BESIDE     = 1
 CLOCK_ECO_REFERENCE  = 0.02
 CLOCK_ECO_PASSES     = 2
+
+# Leaves behind one gate came out up to 0.11 ns late while the gate's other
+# leaves stood near the mean, so the first pass moves a gate or leaf late
+# by more than 0.06 ns past that reference up one tree level, and the
+# second pass judges it again. The stage judges on the slow corner alone,
+# as the clock report does: with the fast corner loaded too, arrivals
+# behind some gates read up to 0.07 ns off.
+CLOCK_ECO_LATE    = 0.06
+CLOCK_ECO_CORNERS = slow

@@ -302,8 +302,18 @@ proc has_reset {inst} {
   return 1
 }
 
+# Registers named in SCAN_END_AVOID have a reset but take their data from
+# registers without one, so they are unknown again an edge after reset.
 proc fit_to_end {inst} {
-  return [expr {![is_sync $inst] && [has_reset $inst]}]
+  if {[is_sync $inst] || ![has_reset $inst]} {
+    return 0
+  }
+  foreach pattern $::env(SCAN_END_AVOID) {
+    if {[string match $pattern [$inst getName]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {

@@ -129,12 +129,14 @@ fast-insertion: fast-clock-report
 fast-insertion-fault: fast-clock-report
 	@rm -rf $(FAST_DIR)/fault/clocks && mkdir -p $(FAST_DIR)/fault/clocks
 	@cp $(FAST_CLOCKS)/*.rpt $(FAST_DIR)/fault/clocks/
-	@awk '$$1 == "clk" && $$2 == "registers" {$$8 = sprintf("%.3f", $$8 + 0.2)} {print}' \
+	@awk '$$1 == "clk" && $$2 == "registers" {$$7 = sprintf("%.3f", $$7 + 0.2)} {print}' \
 	  $(FAST_CLOCKS)/slow.rpt > $(FAST_DIR)/fault/clocks/slow.rpt
 	@! cmp -s $(FAST_CLOCKS)/slow.rpt $(FAST_DIR)/fault/clocks/slow.rpt || { echo "fast-insertion-fault: no fault made"; exit 1; }
 	@status=0; $(FAST_INSERTION_CHECK) --new $(FAST_DIR)/fault/clocks > $(FAST_DIR)/fault/insertion.log 2>&1 || status=$$?; \
 	grep '^FAIL' $(FAST_DIR)/fault/insertion.log || true; \
-	if [ $$status -ne 1 ]; then echo "fast-insertion-fault: the late tree was not reported (exit $$status)"; exit 1; fi; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL slow clk: mean insertion' $(FAST_DIR)/fault/insertion.log; then \
+	  echo "fast-insertion-fault: the late tree was not reported (exit $$status)"; exit 1; \
+	fi; \
 	echo "fast-insertion-fault: a tree 0.2 ns late fails the check, as it should"
 
 # The grid and the macros stay those of the released base.
