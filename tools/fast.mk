@@ -57,24 +57,41 @@ endef
 
 .PHONY: fast-equivalence fast-equivalence-fault
 
-# The routed netlist is written from the final DEF.
-$(FAST_DIR)/netlist/$(TOP).v: $(FAST_FINAL)/$(TOP).def
-	@mkdir -p $(@D)
-	@$(CHECKS_KIT_ENV) PLACED_DEF=$< PLACED_NETLIST=$@.new $(CHECKS_OPENROAD) scripts/placed_netlist.tcl \
-	  > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; rm -f $@.new; exit 1; }
-	@mv $@.new $@
+# The routed netlist is written again from the final DEF on every call.
+FAST_ROUTED = $(FAST_DIR)/netlist/$(TOP).v
 
-fast-equivalence: $(FAST_DIR)/netlist/$(TOP).v $(FAST_SRC)/design.json
-	@$(call fast-equivalence,$<,$(FAST_DIR)/eqcheck,$(FAST_RTL)); test $$status -eq 0
+define fast-routed-netlist
+mkdir -p $(dir $(FAST_ROUTED)); \
+$(CHECKS_KIT_ENV) PLACED_DEF=$(FAST_FINAL)/$(TOP).def PLACED_NETLIST=$(FAST_ROUTED) $(CHECKS_OPENROAD) \
+  scripts/placed_netlist.tcl > $(dir $(FAST_ROUTED))netlist.log 2>&1 \
+  || { tail -20 $(dir $(FAST_ROUTED))netlist.log; rm -f $(FAST_ROUTED); exit 1; }
+endef
 
-# The copy feeds the gain register's bit 0 of the first accumulator from
-# the step's bit 1.
-$(FAST_DIR)/fault/swapped.v: $(FAST_DIR)/netlist/$(TOP).v
-	@mkdir -p $(@D)
-	sed 's/\(\.D(\\u_band0\.u_tap0\.u_acc\.u_leakage_i\.leaked \)\[0\])/\1[1])/' $< > $@
-	test "$$(diff $< $@ | grep -c '^>')" = 1
+fast-equivalence: $(FAST_SRC)/design.json
+	@test -s $(FAST_FINAL)/$(TOP).def || { echo "fast-equivalence: no $(FAST_FINAL)/$(TOP).def"; exit 1; }
+	@$(fast-routed-netlist)
+	@$(call fast-equivalence,$(FAST_ROUTED),$(FAST_DIR)/eqcheck,$(FAST_RTL)); test $$status -eq 0
 
-fast-equivalence-fault: $(FAST_DIR)/fault/swapped.v $(FAST_SRC)/design.json
-	@$(call fast-equivalence,$<,$(FAST_DIR)/fault/eqcheck,$(FAST_RTL)); \
+# The copy swaps the data inputs of bits 0 and 1 of the first accumulator's
+# gain register.
+define FAST_SWAP
+import re, sys
+text = open(sys.argv[1]).read()
+pattern = r"(u_band0\.u_tap0\.u_acc\.write_data\[%d\]\$$_DFF_P_ +\([^;]*?\.D\()([^)]*)(\))"
+first, second = (re.search(pattern % bit, text, re.S) for bit in (0, 1))
+if not first or not second:
+    sys.exit("fast-equivalence-fault: no gain register bits 0 and 1")
+for match, net in sorted(((first, second.group(2)), (second, first.group(2))), key=lambda item: -item[0].start(2)):
+    text = text[:match.start(2)] + net + text[match.end(2):]
+open(sys.argv[2], "w").write(text)
+endef
+export FAST_SWAP
+
+fast-equivalence-fault: $(FAST_SRC)/design.json
+	@$(fast-routed-netlist)
+	@mkdir -p $(FAST_DIR)/fault
+	python3 -c "$$FAST_SWAP" $(FAST_ROUTED) $(FAST_DIR)/fault/swapped.v
+	test "$$(diff $(FAST_ROUTED) $(FAST_DIR)/fault/swapped.v | grep -c '^>')" = 2
+	@$(call fast-equivalence,$(FAST_DIR)/fault/swapped.v,$(FAST_DIR)/fault/eqcheck,$(FAST_RTL)); \
 	if [ $$status -ne 1 ]; then echo "eqcheck: the swapped bit was not reported (exit $$status)"; exit 1; fi; \
 	echo "eqcheck: swapped bit reported"
