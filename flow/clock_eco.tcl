@@ -26,10 +26,12 @@ set drc_report [file join $reports drc.rpt]
 # With CLOCK_ECO_BESIDE set, a new buffer stands next to the cell it feeds,
 # so that the long wire before it stays with the stronger driver and every
 # buffer adds about the same delay.
-# A clock gate or leaf late by more than CLOCK_ECO_LATE in the first pass
-# moves onto the input net of the tree buffer that drives it, where that
-# net has room, and the next pass judges it again. A tree buffer that fed
-# it alone is taken out, so the net above keeps its number of loads.
+# A leaf late by more than CLOCK_ECO_LATE in the first pass moves onto the
+# input net of the tree buffer that drives it, where that net has room, and
+# the next pass judges it again. A tree buffer that fed it alone is taken
+# out, so the net above keeps its number of loads. Only a tree buffer may
+# drive the net above: four leaves moved onto a clock gate's output made
+# its one remaining leaf 0.6 ns late. Clock gates stay where they are.
 proc lift_input {iterm} {
   set old_net [$iterm getNet]
   set driver [tree_driver $old_net]
@@ -37,6 +39,9 @@ proc lift_input {iterm} {
     return ""
   }
   set parent [[$driver findITerm A] getNet]
+  if {[tree_driver $parent] eq ""} {
+    return ""
+  }
   set loads [llength [lmap load [$parent getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
   set alone [expr {[llength [$old_net getITerms]] == 2}]
   if {!$alone && $loads >= $::env(CTS_CLUSTER_SIZE)} {
@@ -93,10 +98,6 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
     }
     set late [gate_lateness $gate $slow [expr {[dict get [dict get $states $clock] mean] + $::env(CLOCK_ECO_REFERENCE)}]]
 
-    if {$pass == 1 && $::env(CLOCK_ECO_LATE) > 0 && $late > $::env(CLOCK_ECO_LATE)} {
-      lappend lifts [list "gated branch of [$gate getName]" [$gate findITerm $::env(CLOCK_GATE_INPUT)] $late]
-      continue
-    }
     if {$late >= -$::env(CLOCK_ECO_EARLY)} {
       continue
     }

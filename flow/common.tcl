@@ -186,6 +186,13 @@ proc macro_plan {} {
 
 # TIMING
 
+proc wire_length_option {} {
+  if {$::env(MAX_WIRE_LENGTH) eq ""} {
+    return {}
+  }
+  return [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
+
 # Gain register data pins
 proc recurrence_endpoints {} {
   set pins {}

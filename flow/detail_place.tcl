@@ -7,9 +7,10 @@ set_opt_config -keep_tie_cells 1
 
 # DESIGN RULES
 # The functional constraints hold scan_en low by case analysis, so its net
-# gets a buffer tree only with -case_ports.
+# gets a buffer tree only with -case_ports. MAX_WIRE_LENGTH, where set,
+# buffers every longer wire.
 buffer_ports
-repair_design -case_ports
+repair_design -case_ports {*}[wire_length_option]
 
 # LEGALIZATION AND REPAIR
 detailed_placement

@@ -73,6 +73,12 @@ PLACE_SEED          = 1
 PLACE_WEST_UNITS    = u_envelope.* u_bridge.* u_regs.*
 # Cells of a reset synchronizer that go to the middle of their loads.
 RESET_ROOT          =
+# Registers that go to the middle of their loads after global placement.
+REGISTER_PULL       =
+# Registers whose loads beyond the reach (um) go to a buffer beside them.
+REGISTER_SPLIT       =
+REGISTER_SPLIT_REACH = 300
+REGISTER_SPLIT_CELL  = sg13g2_buf_4
 
 # SPARES
 # Each group holds the cells that the trial synthesis of the patched
@@ -92,6 +98,8 @@ SPARE_GRID  =
 
 # DETAILED PLACEMENT AND TIMING
 PLACE_REPAIR_OPTIONS = -skip_pin_swap
+# Longest wire (um) that one driver may take, or empty for no bound.
+MAX_WIRE_LENGTH      =
 RECURRENCE_CLOCK     = clk
 RECURRENCE_ENDPOINTS = *u_acc*write_data*
 RECURRENCE_SLACK_MIN = 2.5

@@ -27,8 +27,17 @@ SPARE_CELLS = sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_a21oi_1:1 sg13g2_o21ai_1:1
 RESET_ROOT = u_clk_reset.stage*
 
 # RECURRENCE
-# The step is in the RTL, so no margin is kept for a later change.
+# The step is in the RTL, so no margin is kept for a later change. The
+# stage-3 read registers drove the read-back to the register file 1.3 mm
+# away, so their loads beyond 300 um go to a buffer beside them, as do
+# CTRL[8]'s, which reach all four accumulators. The delta registers stood
+# 1.1 mm from their accumulator, so they move to it after global placement
+# and the multiplier's last stage takes the wire. At placement no driver
+# takes a wire of more than 800 um.
 RECURRENCE_SLACK_MIN = 0
+MAX_WIRE_LENGTH      = 800
+REGISTER_PULL        = *u_lrn_mul.out_i* *u_lrn_mul.out_q*
+REGISTER_SPLIT       = *u_acc.read_data_s3* u_regs.leakage_enable*
 
 # CLOCK TREE
 # The chip balances its clocks to the released insertion delays (means of
@@ -56,9 +65,9 @@ CLOCK_ECO_REFERENCE  = 0.02
 CLOCK_ECO_PASSES     = 2
 
 # Leaves behind one gate came out up to 0.11 ns late while the gate's other
-# leaves stood near the mean, so the first pass moves a gate or leaf late
-# by more than 0.06 ns past that reference up one tree level, and the
-# second pass judges it again. The stage judges on the slow corner alone,
+# leaves stood near the mean, so the first pass moves a leaf late by more
+# than 0.06 ns past that reference up one tree level, and the second pass
+# judges it again. The stage judges on the slow corner alone,
 # as the clock report does: with the fast corner loaded too, arrivals
 # behind some gates read up to 0.07 ns off.
 CLOCK_ECO_LATE    = 0.06

@@ -155,8 +155,30 @@ fast-recurrence: fast-final
 	  $(CHECKS_OPENROAD) scripts/recurrence_slack.tcl > $(FAST_DIR)/recurrence/final.log 2>&1 || status=1; \
 	grep -v '^\[INFO' $(FAST_DIR)/recurrence/final.log; exit $$status
 
+# No register that starts the recurrence may drive a wire to a load more
+# than 1 mm away.
+FAST_RECURRENCE_STARTS = *u_acc.select_* *u_acc.read_data_s3* *u_acc.write_data* *u_acc.gain_distance* \
+                         *u_acc.valid_s3* *u_acc.bin_s3* *u_lrn_mul.out_* u_regs.leakage_enable*
+FAST_WIRE_CHECK = python3 scripts/check_recurrence_wires.py --registers $(FAST_RECURRENCE_STARTS) --limit 1000
+
+.PHONY: fast-recurrence-wires fast-recurrence-wires-fault
+fast-recurrence-wires: fast-final
+	$(FAST_WIRE_CHECK) --def $(FAST_FLOW)/final/$(TOP).def
+
+# A copy with one stage-3 read register moved 1.5 mm east must fail.
+fast-recurrence-wires-fault: fast-final
+	@mkdir -p $(FAST_DIR)/fault
+	@awk '!done && /^ *- u_band0\.u_tap0\.u_acc\.read_data_s3\\\[0\\\]\$$_DFF_P_ / { \
+	       for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 1500000; break }; done = 1 } { print }' \
+	  $(FAST_FLOW)/final/$(TOP).def > $(FAST_DIR)/fault/wire_moved.def
+	@! cmp -s $(FAST_FLOW)/final/$(TOP).def $(FAST_DIR)/fault/wire_moved.def || { echo "fast-recurrence-wires-fault: no fault made"; exit 1; }
+	@status=0; $(FAST_WIRE_CHECK) --def $(FAST_DIR)/fault/wire_moved.def > $(FAST_DIR)/fault/wire_moved.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(FAST_DIR)/fault/wire_moved.log | head -3; \
+	if [ $$status -ne 1 ]; then echo "fast-recurrence-wires-fault: the moved register was not reported (exit $$status)"; exit 1; fi; \
+	echo "fast-recurrence-wires-fault: a register 1.5 mm from its loads fails the check, as it should"
+
 fast-scripts: fast-check-floorplan fast-check-supplies fast-checks fast-checks-placed fast-insertion fast-equivalence \
-              fast-frozen-grid fast-scan-shift fast-recurrence fast-bench
+              fast-frozen-grid fast-scan-shift fast-recurrence fast-recurrence-wires fast-bench
 
 # PATH CLASSES
 # The worst setup path of each class on a stage's layout, for the run
@@ -175,3 +197,7 @@ fast-path-classes:
 	  timeout 600 openroad -threads 4 -no_splash -exit scripts/path_classes.tcl > $(CLASS_FOLDER)/classes.log 2>&1 \
 	  || { tail -20 $(CLASS_FOLDER)/classes.log; exit 1; }
 	@cat $(CLASS_FOLDER)/classes.tsv
+
+# Each own check of the level on a bad input.
+.PHONY: fast-faults
+fast-faults: fast-insertion-fault fast-equivalence-fault fast-bench-fault fast-recurrence-wires-fault apb-ready-edges-fault

@@ -65,6 +65,7 @@ set classes [list \
   "output ports" -to [all_outputs] \
   "clock gates" -to $gate_enables \
   "clk reset" -from [get_cells u_clk_reset.stage2*] \
+  "CTRL[8]" -from [get_cells u_regs.leakage_enable*] \
   "all" {} {}]
 
 # REPORT
