@@ -205,7 +205,7 @@ if {[llength $::env(REGISTER_SPLIT)] > 0} {
       continue
     }
     regsub -all {[^A-Za-z0-9_]} [$inst getName] _ stem
-    set buffer [odb::dbInst_create $block $master "${stem}_far"]
+    set buffer [odb::dbInst_create $block $master "${stem}_far_buffer"]
     set branch [odb::dbNet_create $block "${stem}_far"]
     [$buffer findITerm A] connect $net
     [$buffer getFirstOutput] connect $branch
