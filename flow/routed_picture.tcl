@@ -11,4 +11,8 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area [ord::get_die_area] -width 1600 $::env(PICTURE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -area [ord::get_die_area] -width $width $::env(PICTURE)

@@ -201,3 +201,13 @@ fast-path-classes:
 # Each own check of the level on a bad input.
 .PHONY: fast-faults
 fast-faults: fast-insertion-fault fast-equivalence-fault fast-bench-fault fast-recurrence-wires-fault apb-ready-edges-fault
+
+# PICTURE
+# openroad draws it from the DEF, since it cannot read the router's database.
+.PHONY: fast-picture
+fast-picture:
+	@test -s $(FAST_FLOW)/final/$(TOP).def || { echo "fast-picture: no $(FAST_FLOW)/final/$(TOP).def"; exit 1; }
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEF=$(MACRO_LEF) \
+	  PICTURE_DEF=$(FAST_FLOW)/final/$(TOP).def PICTURE=doc/images/routed_fast.png PICTURE_WIDTH=800 \
+	  openroad -gui -threads 4 -no_splash -exit -log $(FAST_FLOW)/final/picture.log flow/routed_picture.tcl
+	@test -s doc/images/routed_fast.png || { echo "fast-picture: no picture written"; exit 1; }
