@@ -72,6 +72,14 @@ fast-equivalence: $(FAST_SRC)/design.json
 	@$(fast-routed-netlist)
 	@$(call fast-equivalence,$(FAST_ROUTED),$(FAST_DIR)/eqcheck,$(FAST_RTL)); test $$status -eq 0
 
+# The same netlist against the second revision's RTL, without the level's
+# patches, proves the patches cycle-exact.
+.PHONY: fast-patch-equivalence
+fast-patch-equivalence: $(FAST_SRC)/design.json $(ECO_SRC)/design.json
+	@test -s $(FAST_FINAL)/$(TOP).def || { echo "fast-patch-equivalence: no $(FAST_FINAL)/$(TOP).def"; exit 1; }
+	@$(fast-routed-netlist)
+	@$(call fast-equivalence,$(FAST_ROUTED),$(FAST_DIR)/eqcheck_released,$(ECO_RTL)); test $$status -eq 0
+
 # The copy swaps the data inputs of bits 0 and 1 of the first accumulator's
 # gain register.
 define FAST_SWAP
