@@ -178,7 +178,7 @@ fast-recurrence-wires-fault: fast-final
 	echo "fast-recurrence-wires-fault: a register 1.5 mm from its loads fails the check, as it should"
 
 fast-scripts: fast-check-floorplan fast-check-supplies fast-checks fast-checks-placed fast-insertion fast-equivalence \
-              fast-frozen-grid fast-scan-shift fast-recurrence fast-recurrence-wires fast-bench
+              fast-patch-equivalence fast-frozen-grid fast-scan-shift fast-recurrence fast-recurrence-wires fast-bench
 
 # PATH CLASSES
 # The worst setup path of each class on a stage's layout, for the run
