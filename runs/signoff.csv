@@ -33,3 +33,20 @@ dhulera_dpd_eco,setup_slack_ns,0.620433
 dhulera_dpd_eco,synth_cells,38594
 dhulera_dpd_eco,timed_endpoints,22904
 dhulera_dpd_eco,wire_length_um,2.87195e+06
+dhulera_dpd_fast,bench_latency_cycles,8
+dhulera_dpd_fast,bench_samples_per_cycle,1
+dhulera_dpd_fast,bench_update_latency_cycles,6
+dhulera_dpd_fast,bench_updates_per_cycle,1
+dhulera_dpd_fast,cell_area_um2,703641
+dhulera_dpd_fast,core_area_um2,2.88043e+06
+dhulera_dpd_fast,die_area_um2,2.99165e+06
+dhulera_dpd_fast,excepted_endpoints,572
+dhulera_dpd_fast,exceptions,10
+dhulera_dpd_fast,hold_slack_ns,0.135577
+dhulera_dpd_fast,max_delays_ns,6.25
+dhulera_dpd_fast,period_ns,6.25
+dhulera_dpd_fast,power_mw,125.317
+dhulera_dpd_fast,setup_slack_ns,0.422403
+dhulera_dpd_fast,synth_cells,38598
+dhulera_dpd_fast,timed_endpoints,22904
+dhulera_dpd_fast,wire_length_um,2.86994e+06
