@@ -308,11 +308,85 @@ the second revision's recurrence margin), and the release review of 1.0.
        ("Functional ECO provision"). The released base is unchanged.
      - the ECO of release 1.1 (step alone, no buffers)
 
+Review of the speed grade plan
+------------------------------
+
+These findings concern the plan of the 160 MHz speed grade, the second
+revision's function built from the RTL at 6.25 ns in the released outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The cases are made at 7.2727 ns and each carries that period, and
+       the testbench stops on a run at another period. Sign-off runs the
+       bench, the gate-level runs, the mutants and the power workload at
+       the level's clock, so at 6.25 ns every run fails. The APB traces
+       also change with the clock ratio: at 7.2727 ns about a quarter of
+       transfers end at the fifth pclk edge, at 6.25 ns all at the fourth.
+     - high
+     - The level has its own cases, made by the model at 6.25 ns, and its
+       design description gives ``clk`` at 6.25 ns. The locked testbench
+       is unchanged. The interface specification gives PREADY's timing at
+       both periods.
+     - the level's bench, gate-level, mutant and power checks at 6.25 ns
+   * - G2
+     - A new clock tree moves the insertion delay to which the chip
+       balances ``clk`` (about 2.19 ns slow and 0.95 ns fast in the
+       released views), and the port budgets count from it. A tree
+       0.33 ns later at the slow corner, as the tree repair once added,
+       leaves the upconverter 2.57 ns of its 2.9 ns. A tree 0.15 ns
+       later at the fast corner takes the worst input hold (0.126 ns with
+       fill) below zero.
+     - medium
+     - The level's tree keeps the released insertion delay within 0.1 ns
+       at each corner by the clock report. Otherwise the integration notes
+       give the new figure and what the chip must rebalance.
+     - the clock report of the speed grade against the released base's
+   * - G3
+     - The floorplan script derives the core from the synthesized area at
+       52%. The step in place adds about 10,000 um2, which gives a die of
+       about 3.003 mm2 and misses the 3.0 mm2 goal, while a slightly
+       smaller netlist passes with a die that is not the released one.
+     - medium
+     - The level takes the released die and core as fixed figures. The
+       frozen table of its sign-off holds outline, pins and pin order
+       against the released base's final layout, and the resulting
+       utilization is recorded.
+     - the frozen check of the level's sign-off
+   * - G4
+     - The gap at 6.25 ns was stated in the flow's extraction without
+       fill (-0.47 ns). In sign-off's scale with fill the second
+       revision's 0.449 ns becomes about -0.57 ns. Recovery of the
+       clk-domain reset falls from 1.060 ns with fill to about 0.03 ns,
+       and no RTL stage reaches that path.
+     - low
+     - The gap is stated as about 0.57 ns in sign-off's scale with fill.
+       The reset tree has its own budget and method (specification,
+       "160 MHz speed grade").
+     - sign-off's slack and the timing with fill of the level, recovery
+       included
+   * - G5
+     - The locked pending list's row ``*`` has no colon, a form that
+       sign-off's notes give to the project's own scripts, so it looked as
+       if the row opened nothing for the new level.
+     - low
+     - Not a fault. The row lets any item be listed, whether the new
+       level's slack, the second revision or an own script.
+     - the lock check
+
 State
 -----
 
-The state is that of the closing run of release 1.1 (commit b8b783b, base
-placement database 4d65952cc04d), recorded in ``runs/signoff.csv``.
+The state is that of the closing run of release 2.0 (commit 9f503fd, base
+placement database 4d65952cc04d), recorded in ``runs/signoff.csv``; the
+two released levels are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +446,22 @@ placement database 4d65952cc04d), recorded in ``runs/signoff.csv``.
        the fault, and the fix for a later base is stated above
    * - E7
      - fixed in the second revision by 24 buffers on the recurrence's long
-       wires; the base keeps the fault
+       wires, and in the speed grade, whose registers that start the
+       recurrence reach at most 434 um (``make fast-recurrence-wires``); the
+       base keeps the fault
    * - E8
      - stated in the specification: 2.9 ns routed, 3.2 ns at placement
+   * - G1
+     - closed: the speed grade's twelve bench runs, its gate-level runs,
+       mutants and power workload pass at 6.25 ns
+   * - G2
+     - closed: the clock report keeps every mean insertion delay within
+       0.072 ns of the released base's (``make fast-insertion``)
+   * - G3
+     - closed: the frozen check holds outline, pins and pin order; the
+       fixed core starts at 52.21%
+   * - G4
+     - closed: 0.422 ns of setup at sign-off and 0.236 ns with fill;
+       recovery of the clk-domain reset 1.486 ns and 1.294 ns with fill
+   * - G5
+     - closed: the lock check passes with the row ``*`` alone

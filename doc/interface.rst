@@ -152,8 +152,32 @@ p0, at which the transfer is captured).
 - The clk side drops the acknowledge at the third clk edge after the request
   falls.
 
-At 137.5 and 50 MHz PREADY of an uncontended transfer rises at the fourth or
-fifth pclk edge after p0.
+With ``pclk`` at 20 ns, PREADY rises at p0 + 4 if the clk side raises the
+acknowledge before p2, and at p0 + 5 otherwise. The acknowledge rises at
+the third clk edge after p1, and three clk edges later for a
+``TABLE_DATA`` read. Which edge a transfer takes therefore follows from the
+two-flop synchronizers in each direction and from the ratio of the clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - register transfers
+     - ``TABLE_DATA`` reads
+   * - 6.25 ns (speed grade)
+     - every one at p0 + 4
+     - every one at p0 + 5
+   * - 7.2727 ns
+     - p0 + 4 where the first clk edge after p1 comes within 5.45 ns of
+       it, else p0 + 5
+     - p0 + 5 or p0 + 6 in equal shares of phase
+
+Eleven clk periods at 7.2727 ns equal four pclk periods, so the phase does
+not average out, and back-to-back transfers settle at p0 + 5. In the cases
+of the released levels 23% of register transfers end at p0 + 4 and 77% at
+p0 + 5. A transfer set up in the first cycle after ``presetn`` is captured
+two edges later. Software must wait for PREADY and must not count on a
+fixed number of wait states.
 
 Table access timing
 ~~~~~~~~~~~~~~~~~~~

@@ -645,3 +645,148 @@ as tall: 2446.08 x 1223.04 um, 2.992 mm2, with east and west margins of
 21.12 um and north and south margins of about 11 to 13 um, in the placement
 run with database 4d65952cc04d. The RTL freeze layout had equal margins and
 a die of 2424.00 x 1224.72 um, 1.979:1.
+
+160 MHz speed grade
+-------------------
+
+The speed grade ``dhulera_dpd_fast`` is the second revision's function with
+``clk`` at 6.25 ns (160 MHz), built from the RTL and placed and routed anew
+as a level of its own. Its RTL is the base RTL with the leakage step patched
+in, which behaves exactly as the base while ``CTRL[8]`` is clear. The block
+drops into the released slot, so the chip changes only its clock. The two
+released levels stay as they are.
+
+What stays as released:
+
+- the die (2446.08 x 1223.04 um) and core (2403.84 x 1202.04 um) as fixed
+  figures, pins and pin order, macro places and the grid, held at sign-off
+  against the released base's final layout;
+- the port budgets in ns (inputs 2.9, observation 3.6, outputs 2.9, APB 9),
+  ``pclk`` at 50 MHz and scan shift at 25 MHz;
+- uncertainty of 0.22 ns (setup) and 0.05 ns (hold), 5% OCV, the 0.15 ns
+  skew budget, eight scan chains, clock gating and the block's own fill;
+- the clock insertion delay that the chip balances to, within 0.1 ns at
+  every corner.
+
+The level's synthesized netlist takes 546,065 um2 of cells, so the fixed
+core starts at 52.21% utilization with the macros, against 51.87% for the
+released base's netlist in the same core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - released base
+     - speed grade
+   * - ``clk`` period
+     - 7.2727 ns
+     - 6.25 ns
+   * - function
+     - base, with the step added by ECO in the second revision
+     - second revision, step synthesized in place
+   * - setup margin in synthesis
+     - 3.0 ns on the gain registers
+     - 0.5 ns on the gain registers, 0.3 ns on every other register
+   * - recurrence bound at placement
+     - 2.5 ns
+     - none
+   * - spares
+     - 260 cells beside each accumulator, from the trial synthesis of the step
+     - 32 generic groups of 12 cells
+   * - cases
+     - made by the model at 7.2727 ns
+     - made by the model at 6.25 ns, same testbench
+
+Every case carries the period it was made at, and the APB traces depend on
+the ratio of the two clocks (interface specification, "APB transfers"). The
+level's design description gives ``clk`` at 6.25 ns, so the bench, the
+gate-level runs, the mutants and the power workload run at that period.
+
+Budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+- Stage: 6.25 ns less 0.22 ns uncertainty, 5% derate, 0.15 ns skew and
+  about 0.6 ns of scan flip-flop overhead leaves about 5.0 ns of logic and
+  wire at the slow corner, against 5.9 ns at 137.5 MHz.
+- Macro read: clock to output is 5.32 ns at the slow corner, 5.6 ns with
+  derate. With the macro clocks kept about 0.4 ns ahead of the register
+  leaves, about 0.7 ns is left for the wire to the read data register and
+  its setup, against 1.7 ns at 137.5 MHz. The read paths are judged after
+  the clock tree, since at placement the macro clocks are not yet early.
+- Macro write: the early macro clocks take 0.4 ns from the paths into the
+  macros and help their hold.
+- Synthesis asks 0.3 ns past the clock on every register, because sign-off
+  times the layout up to 0.07 ns below the router and the fill takes about
+  0.17 ns more in sign-off's scale (release 1.1 record). The gain registers
+  keep 0.5 ns, the share that layout took from the recurrence in release
+  1.0.
+
+RTL changes for the speed grade are patches on the level's own copy of the
+sources, like the ECO's, so the released RTL is unchanged. Every change is
+cycle-exact and moves logic between stages that exist, adding none,
+because port traces and final tables must match the model cycle for cycle.
+The run records give each change with the path that called for it and the
+recurrence slack before and after.
+
+Recurrence
+~~~~~~~~~~
+
+The released base's recurrence takes about 4.5 ns (2.778 ns of routed
+slack at 7.2727 ns). At 6.25 ns that leaves about 1.5 ns for the leakage
+step synthesized in place, against 2.66 ns for the step mapped onto spares.
+No ECO reserve is kept in the recurrence.
+
+The level's one RTL change is in the recurrence. The released step adds one
+LSB to the saturated sum after a comparison with the nominal value, so the
+sum, the comparison and the step form three carry chains in a row. The
+level's step forms the sum, the sum plus one, the sum less one and both
+comparisons with the nominal value at once from the forwarded gain and the
+delta, and then selects. A saturated sum selects the bound stepped inward
+(0x7FFE or 0x8001 while ``CTRL[8]`` is set), so the results are those of
+the released step in every case. No register is added or moved.
+
+No register that starts the recurrence may drive a wire of a millimetre or
+more, because the register's output alone then takes up to 1.2 ns of the
+cycle. Such a register stands at its accumulator, or a buffer beside it
+takes the far loads. In the level's layout the delta registers are moved
+to their accumulator after global placement, and the stage-3 read
+registers and ``CTRL[8]`` hand their loads beyond 300 um to a buffer
+beside them. ``CTRL[8]`` sits in the register file, up to 1.7 mm from the
+accumulators, and enters only the final select of the step, so its path
+keeps about 1.7 ns of slack at 6.25 ns.
+
+Reset and clock trees
+~~~~~~~~~~~~~~~~~~~~~
+
+Recovery of the clk-domain reset kept 1.060 ns with fill at 7.2727 ns, so
+about 0.03 ns at 6.25 ns if the tree stayed as built for the released
+clock. No RTL stage reaches that path, since every clk-domain register
+takes its reset at the same edge. The reset tree therefore has its own
+budget in the layout: recovery of every clk-domain register must keep at
+least 0.5 ns at sign-off with fill. The synchronizer and its bypass mux are
+placed at the middle of the registers the reset reaches, and the buffer
+tree is built from there by repair at 6.25 ns.
+
+The chip balances ``clk`` and ``pclk`` to the insertion delay of the
+block's views, and the port budgets count from the block's clock arrival.
+By the project's clock report the released base has mean register arrivals
+of 2.038 / 1.315 / 0.891 ns for ``clk`` and 2.065 / 1.312 / 0.897 ns for
+``pclk`` at the slow, typical and fast corners. The level's tree must keep
+each within 0.1 ns. A new tree for the level's placement came out about
+0.19 ns earlier, so buffers at the clock ports set the mean arrival before
+the timing repair, and the clock ECO after routing holds the register skew.
+
+Spares, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are a generic provision for a later metal-only change, sized
+for no named change. They stand in 32 groups, 8 columns by 4 rows over the
+core, of 12 cells each (384 cells, about 1% of the cells), of the types
+that the netlist uses most: nand2, nor2, a21oi, o21ai, xnor2, inv, mux2,
+a22oi, nand3 and buf. Their inputs are tied. The groups hold no flip-flop,
+because a spare flip-flop fixed in place stops the clock tree builder.
+
+Power scales with the clock, from 109.3 mW at the released workload to
+about 130 mW planned, and the static IR drop rises with it from the
+released 0.093% on VDD, against a limit of 3% per rail. Sign-off of
+release 2.0 measured 125.3 mW and 0.104% (1.25 mV) at 160 MHz.
