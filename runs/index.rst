@@ -231,3 +231,22 @@ reasoning.
      - 0
      - 697,499 / 698,798
      - release_1_1
+   * - speed grade, first layout at 6.25 ns with the released flow
+     - GDS, sign-off timing
+     - 0.210; 0.138 (sign-off)
+     - 0
+     - 0.127
+     - 
+     - 0
+     - 
+     - speed_grade
+   * - speed grade, recurrence step, synthesis margins, clock root delay,
+       clock ECO reworked, reset root, far loads split
+     - GDS, whole sign-off, timing with fill
+     - 0.239; 0.422 (sign-off), 0.236 with fill
+     - 0
+     - 0.121; 0.136 (sign-off), 0.131 with fill
+     - 
+     - 0
+     - 703,641
+     - speed_grade
