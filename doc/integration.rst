@@ -140,6 +140,51 @@ and 0.628 ns with the block's fill (release 1.0: 0.021 ns). Its own
 sign-off run, with the same limits and its frozen table against the base,
 is recorded beside the base's.
 
+Speed grade
+-----------
+
+The speed grade ``dhulera_dpd_fast`` runs ``clk`` at 160 MHz (6.25 ns)
+with the second revision's function. It drops into the same slot: outline,
+pins and pin order, macro places, supply grid, port budgets in ns, scan and
+``pclk`` are those of the released revisions, and sign-off's frozen check
+holds the outline, pins and pin order to the released base's final layout.
+The chip changes its ``clk`` source and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - released revisions
+     - speed grade
+   * - ``clk``
+     - 137.5 MHz (7.2727 ns)
+     - 160 MHz (6.25 ns)
+   * - mean clk insertion delay, slow / typ / fast
+     - 2.038 / 1.315 / 0.891 ns
+     - 2.110 / 1.365 / 0.942 ns
+   * - mean pclk insertion delay, slow / typ / fast
+     - 2.065 / 1.312 / 0.897 ns
+     - 2.058 / 1.304 / 0.887 ns
+   * - power at the workload
+     - 109.5 mW
+     - 125.3 mW
+   * - static IR drop, VDD
+     - 0.094%
+     - 0.104%
+
+The insertion delays are the project's clock report on the final layouts.
+They stay within 0.1 ns of the released base's at every corner, so a chip
+clock tree balanced to the released views needs no change; the speed
+grade's own timing views give its exact figures. The functional
+constraints of the speed grade, ``dhulera_dpd_func.sdc`` in its hand-off
+folder, differ from the released ones only in the ``clk`` period, the scan ports'
+budget of a quarter period, and the bounds of one ``clk`` period on the
+crossings and resets.
+
+APB transfers end at a fixed pclk edge at 160 MHz, where they could end at
+either of two at 137.5 MHz (interface specification, "APB transfers").
+Software that waits for PREADY, as it must, sees no difference.
+
 Scan
 ----
 
@@ -150,7 +195,7 @@ The clock gates are transparent while ``scan_en`` is high.
 Fill and density
 ----------------
 
-The block carries its own fill in both revisions, in the hand-off GDS
+The block carries its own fill on every level, in the hand-off GDS
 (specification, "Fill"). Metal1 to Metal5 and TopMetal1 are filled to the
 kit's densities, and Activ and GatPoly outside the rows and cells, on the
 kit's filler datatype (22) in the block's top cell. The chip must not add
@@ -172,17 +217,19 @@ margin; the fill stage must run again after any later ECO.
      - 22.04%
      - at least 15%
    * - Metal1 to Metal5
-     - 43.82%, 37.56%, 38.41%, 42.62%, 47.81%
+     - 43.84%, 37.62%, 38.36%, 42.68%, 47.86%
      - 35% to 60%
    * - TopMetal1
-     - 34.52%
+     - 34.62%
      - 25% to 70%
    * - TopMetal2
      - 0% (the chip's)
      - 25% to 70%
 
-The second revision is within 0.4 points of these figures. No window marker
-remains on a filled layer.
+These are the figures of the closing run of release 2.0. The second
+revision is within 0.3 points of them and the speed grade within 2.2
+(TopMetal1 36.79%); the table of every level is in ``runs/release_2_0.rst``.
+No window marker remains on a filled layer.
 
 The block's timing views and SPEFs include the fill, extracted as grounded
 metal, which is the worse case against floating fill. With it, both
@@ -211,9 +258,10 @@ modes at every corner (``runs/release_1_1.rst``):
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each revision into a folder of its
-own, ``build/handoff/base`` and ``build/handoff/eco``, and checks each
-folder as a whole against its own final DEF and the pin order:
+``make handoff`` writes the views of each level into a folder of its own,
+``build/handoff/base``, ``build/handoff/eco`` and ``build/handoff/fast``,
+and checks each folder as a whole against its own final DEF and the pin
+order:
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +290,9 @@ folder as a whole against its own final DEF and the pin order:
        the mean clock arrival of the built tree
    * - ``dhulera_dpd_pin_order.tsv``
      - the pin order: each pin's edge, its place along the edge from the
-       south or west end, and its layer; both revisions keep it
+       south or west end, and its layer; every level keeps it
    * - ``signoff_report.json``, ``signoff_summary.txt``
-     - the revision's sign-off report and a summary of its verdict, checks
+     - the level's sign-off report and a summary of its verdict, checks
        and figures (``make handoff-reports`` after ``make signoff``)
 
 The Liberty models are written from the functional constraints without the

@@ -305,3 +305,12 @@ The closing run and the release runs of release 1.1 (commit b8b783b) are
 recorded in ``runs/release_1_1.rst``. Both levels passed, sign-off's drc
 and lvs now reading the filled GDS: 29 and 30 checks in the closing run,
 30 and 31 in the release runs.
+
+Release 2.0
+-----------
+
+The closing run, release runs and hand-off of release 2.0 (commit 9f503fd)
+are recorded in ``runs/release_2_0.rst``. The three levels passed: 28, 29
+and 29 checks in the closing run, 30, 31 and 31 in the
+release runs. The base and the second revision kept the final DEFs and
+the recorded figures of release 1.1.
