@@ -2,14 +2,14 @@
 # The test command of the README. Each step stops the run on failure.
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-eco-function ci-fast-function ci-fill check-supplies
+.PHONY: ci ci-function ci-eco-function ci-fast-function ci-fast-eco-function ci-fill check-supplies
 
 # The hand-off steps build both released revisions to GDS and fill them,
 # two fill stages side by side, and then write and check their hand-off
 # views, once on the real folder and once on a broken copy.
 # The speed grade goes through placement, its floorplan check and the early
 # sign-off on its placed design.
-CI_STEPS := ci-function ci-eco-function ci-fast-function unit flow-place check-floorplan check-floorplan-fault check-supplies \
+CI_STEPS := ci-function ci-eco-function ci-fast-function ci-fast-eco-function unit flow-place check-floorplan check-floorplan-fault check-supplies \
             equivalence early checks checks-placed fast-place fast-check-floorplan fast-early \
             ci-fill handoff-released check-handoff-fault
 
@@ -24,6 +24,9 @@ ci-eco-function: eco-src
 
 ci-fast-function: fast-src
 	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/fast_function
+
+ci-fast-eco-function: fast-eco-src
+	signoff run signoff/$(TOP)_fast_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/fast_eco_function
 
 check-supplies: $(BUILD)/flow/place/$(TOP).odb
 	python3 scripts/check_supplies.py --def $(BUILD)/flow/place/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
