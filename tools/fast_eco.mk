@@ -1,0 +1,149 @@
+# METAL-ONLY REVISION OF THE SPEED GRADE, ROUTER SESSIONS
+# The change is planned on the released speed grade's final DEF, applied in
+# a router session on it, routed in a scratch session that holds every other
+# net, and spliced and timed as the second revision's ECO is. Each stage
+# runs in the level's settings through an inner make.
+FAST_ECO_DIR   ?= $(BUILD)/fast_eco
+FAST_ECO_START  = $(BUILD)/fast/flow/final/$(TOP).def
+
+# A spare gate drives at most SPARE_REACH um, a buffer SPARE_BUFFER_REACH.
+SPARE_REACH        = 350
+SPARE_BUFFER_REACH = 700
+
+FAST_ECO_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(FAST_DIR)/flow SDC=$(FAST_SDC) LEVEL_SETTINGS=$(FAST_SETTINGS)
+
+.PHONY: fast-eco-layout fast-eco-plan fast-eco-inner-final fast-eco-inputs
+
+fast-eco-inputs:
+
+# PLAN, EDIT AND ROUTE
+# Every other net keeps its wires, so a spare pin that a held wire covers
+# cannot be reached. The router names such a pin, the spare is excluded and
+# the change planned again, until the route passes or SPARE_TRIES runs out.
+SPARE_TRIES = 40
+SPARE_ENV = ECO_OUT=$(FAST_ECO_DIR) SPARE_START=$(FAST_ECO_START) SPARE_EDITS=$(FAST_ECO_DIR)/plan/edits.txt
+SPARE_LAYPNR = $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
+SPARE_SCRIPTS = flow/spare_plan.py flow/spare_edit.tcl flow/spare_route.tcl flow/common.tcl flow/backend.tcl
+SPARE_VARS = SPARE_REACH SPARE_BUFFER_REACH SPARE_TRIES MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS ROUTER_SETUP \
+             DRT_END_ITER DRT_SEED DRT_TOOL_ARGS
+
+$(FAST_ECO_DIR)/route/inputs.sha256: fast-eco-inputs
+	@mkdir -p $(@D)
+	@{ $(LAYPNR) -version; python3 --version; echo 'ROUTE_THREADS=$(ROUTE_THREADS)'; \
+	   $(foreach name,$(SPARE_VARS),echo '$(name)=$($(name))';) \
+	   sha256sum $(SPARE_SCRIPTS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(FAST_ECO_START); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FAST_ECO_DIR)/route/$(TOP).def: $(FAST_ECO_DIR)/route/inputs.sha256
+	@rm -f $@ && mkdir -p $(FAST_ECO_DIR)/plan $(FAST_ECO_DIR)/edit
+	@start=$$(date +%s); : > $(FAST_ECO_DIR)/plan/excluded.txt; try=0; \
+	while :; do \
+	  try=$$((try + 1)); \
+	  python3 flow/spare_plan.py --def $(FAST_ECO_START) --reach $(SPARE_REACH) --buffer-reach $(SPARE_BUFFER_REACH) \
+	    --exclude $(FAST_ECO_DIR)/plan/excluded.txt --edits $(FAST_ECO_DIR)/plan/edits.txt \
+	    --report $(FAST_ECO_DIR)/plan/spares.rpt || exit 1; \
+	  $(SPARE_ENV) $(SPARE_LAYPNR) -log $(FAST_ECO_DIR)/edit/spare_edit.log flow/spare_edit.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FAST_ECO_DIR)/edit/spare_edit.log; exit 1; }; \
+	  $(SPARE_ENV) $(SPARE_LAYPNR) -log $(FAST_ECO_DIR)/route/spare_route.log flow/spare_route.tcl > /dev/null 2>&1 && break; \
+	  blocked=$$(sed -n 's/.*DRT-0073\] No access point for \(spare_[0-9]*_[0-9]*\)\/.*/\1/p' \
+	    $(FAST_ECO_DIR)/route/spare_route.log | head -1); \
+	  if [ -z "$$blocked" ] || [ $$try -ge $(SPARE_TRIES) ]; then tail -20 $(FAST_ECO_DIR)/route/spare_route.log; exit 1; fi; \
+	  grep -h 'DRT-0073' $(FAST_ECO_DIR)/route/spare_route.log | cut -c1-160; \
+	  echo "$$blocked" >> $(FAST_ECO_DIR)/plan/excluded.txt; \
+	done; \
+	test -s $@ || { echo "spare route: nothing written"; exit 1; }; \
+	echo "spare route: $$try tries, $$(wc -l < $(FAST_ECO_DIR)/plan/excluded.txt) spares excluded, $$(( $$(date +%s) - start )) s" \
+	  | tee $(FAST_ECO_DIR)/route/runtime.txt; \
+	cat $(FAST_ECO_DIR)/route/route.rpt
+
+fast-eco-plan: $(FAST_ECO_DIR)/route/$(TOP).def
+
+# FINAL
+spare_final_SCRIPT := flow/eco_finish.tcl
+spare_final_RESULT := final/$(TOP).odb
+spare_final_INPUTS  = flow/common.tcl flow/backend.tcl flow/eco_splice.tcl $(SDC) $(SHIFT_SDC) $(WIRE_RC) \
+                      $(EXTRACTION_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+                      $(FAST_ECO_DIR)/route/$(TOP).def
+spare_final_VARS   := ROUTE_CORNERS
+
+define spare_stage
+$(FAST_ECO_DIR)/$(dir $($(1)_RESULT))inputs.sha256: $(filter $(FAST_ECO_DIR)/%,$($(1)_INPUTS)) fast-eco-inputs
+	@mkdir -p $$(@D)
+	@{ $(LAYPNR) -version; echo 'ROUTE_THREADS=$$(ROUTE_THREADS)'; \
+	   $$(foreach name,$$($(1)_VARS),echo '$$(name)=$$($$(name))';) \
+	   sha256sum $$($(1)_SCRIPT) $$($(1)_INPUTS); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FAST_ECO_DIR)/$($(1)_RESULT): $(FAST_ECO_DIR)/$(dir $($(1)_RESULT))inputs.sha256
+	@rm -f $$@
+	@start=$$$$(date +%s); \
+	ECO_OUT=$(FAST_ECO_DIR) SPARE_START=$(FAST_ECO_START) SPARE_EDITS=$(FAST_ECO_DIR)/plan/edits.txt \
+	  $(LAYPNR) -threads $$(ROUTE_THREADS) -no_splash -exit -log $(FAST_ECO_DIR)/$(dir $($(1)_RESULT))$(1).log \
+	  $$($(1)_SCRIPT) > /dev/null 2>&1 || { tail -30 $(FAST_ECO_DIR)/$(dir $($(1)_RESULT))$(1).log; exit 1; }; \
+	test -s $$@ || { echo "$(1): nothing written"; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee $(FAST_ECO_DIR)/$(dir $($(1)_RESULT))runtime.txt
+endef
+$(eval $(call spare_stage,spare_final))
+
+# GDS
+# Merged as the other levels' are.
+FAST_ECO_GDS_INPUTS = flow/gds.py $(FAST_ECO_DIR)/final/$(TOP).def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+                      $(LAYER_MAP) $(CELL_GDS) $(MACRO_GDS)
+
+$(FAST_ECO_DIR)/final/gds.sha256: $(FAST_ECO_DIR)/final/$(TOP).odb fast-eco-inputs
+	@{ $(PYTHON) -c 'import klayout; print("klayout", klayout.__version__)'; sha256sum $(FAST_ECO_GDS_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FAST_ECO_DIR)/final/$(TOP).gds: $(FAST_ECO_DIR)/final/gds.sha256
+	@rm -f $@
+	$(PYTHON) flow/gds.py --def $(FAST_ECO_DIR)/final/$(TOP).def --top $(TOP) --map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) $(MACRO_GDS) --out $@ \
+	  > $(FAST_ECO_DIR)/final/gds.log 2>&1 || { tail -30 $(FAST_ECO_DIR)/final/gds.log; exit 1; }
+	@tail -3 $(FAST_ECO_DIR)/final/gds.log
+
+fast-eco-inner-final: $(FAST_ECO_DIR)/final/$(TOP).gds
+
+fast-eco-layout: fast-final
+	@$(FAST_ECO_MAKE) fast-eco-inner-final
+
+# SYNTHESIS
+# The patched RTL through the top's own script with the speed grade's
+# margins, as files.synth of the level.
+FAST_ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FAST_ECO_SRC)/design.json"))["files"]))')
+FAST_ECO_SYNTH_DIR := $(FAST_ECO_DIR)/synth
+
+$(FAST_ECO_SYNTH_DIR)/inputs.sha256: $(FAST_ECO_SRC)/design.json synth-inputs
+	@mkdir -p $(@D)
+	@{ gatesyn --version && echo 'RECURRENCE_MARGIN=$(FAST_RECURRENCE_MARGIN) SETUP_MARGIN=$(FAST_SETUP_MARGIN)' && \
+	   sha256sum $(FAST_ECO_RTL) tools/synth.tcl $(FAST_SDC) $(SYNTH_LIBS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FAST_ECO_SYNTH_DIR)/$(TOP).v: $(FAST_ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(FAST_ECO_SYNTH_DIR)/stages $(FAST_ECO_SYNTH_DIR)/reports
+	RECURRENCE_MARGIN=$(FAST_RECURRENCE_MARGIN) SYNTH_SETUP_MARGIN=$(FAST_SETUP_MARGIN) gatesyn tools/synth.tcl $(FAST_ECO_SYNTH_DIR) \
+	  $(TOP) $(FAST_SDC) $(FAST_ECO_RTL) > $(FAST_ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(FAST_ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@cat $(FAST_ECO_SYNTH_DIR)/reports/summary.txt
+
+.PHONY: fast-eco-synth
+fast-eco-synth: $(FAST_ECO_SYNTH_DIR)/$(TOP).v
+
+# EQUIVALENCE
+# The routed netlist of the level against the patched RTL, in functional
+# mode, by the speed grade's job.
+.PHONY: fast-eco-equivalence fast-eco-equivalence-fault
+
+fast-eco-equivalence: $(FAST_ECO_SRC)/design.json
+	@test -s $(FAST_ECO_DIR)/final/$(TOP).v || { echo "fast-eco-equivalence: no $(FAST_ECO_DIR)/final/$(TOP).v"; exit 1; }
+	@$(call fast-equivalence,$(FAST_ECO_DIR)/final/$(TOP).v,$(FAST_ECO_DIR)/eqcheck,$(FAST_ECO_RTL)); test $$status -eq 0
+
+# The copy feeds the output register of band 0, I bit 0, from the released
+# gate instead of the spare mux, which must be reported.
+fast-eco-equivalence-fault: $(FAST_ECO_SRC)/design.json
+	@test -s $(FAST_ECO_DIR)/final/$(TOP).v || { echo "fast-eco-equivalence-fault: no $(FAST_ECO_DIR)/final/$(TOP).v"; exit 1; }
+	@mkdir -p $(FAST_ECO_DIR)/fault
+	sed 's/\.D(sym_b0_i_bit0)/.D(\\u_band0.u_act._0022_ )/' $(FAST_ECO_DIR)/final/$(TOP).v > $(FAST_ECO_DIR)/fault/released_bit.v
+	test "$$(diff $(FAST_ECO_DIR)/final/$(TOP).v $(FAST_ECO_DIR)/fault/released_bit.v | grep -c '^>')" = 1
+	@$(call fast-equivalence,$(FAST_ECO_DIR)/fault/released_bit.v,$(FAST_ECO_DIR)/fault/eqcheck,$(FAST_ECO_RTL)); \
+	if [ $$status -ne 1 ]; then echo "eqcheck: the released bit was not reported (exit $$status)"; exit 1; fi; \
+	echo "eqcheck: the released bit reported"
