@@ -61,7 +61,7 @@ close $held
 puts "held nets: [llength $held_nets]"
 
 # ROUTE
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SPARE_MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -29,7 +29,8 @@ def read_def(path):
                 section = None
                 continue
             if section is None:
-                if words[0] in ("DIEAREA", "ROW", "TRACKS", "GCELLGRID"):
+                # GCELLGRID is the global router's working grid, drawn on no mask.
+                if words[0] in ("DIEAREA", "ROW", "TRACKS"):
                     header.append(stripped)
             elif section == "COMPONENTS":
                 text.append(stripped)
