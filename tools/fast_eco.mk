@@ -7,6 +7,10 @@ FAST_ECO_DIR   ?= $(BUILD)/fast_eco
 FAST_ECO_START  = $(BUILD)/fast/flow/final/$(TOP).def
 
 # A spare gate drives at most SPARE_REACH um, a buffer SPARE_BUFFER_REACH.
+# The changed nets stay below the clock trunks on Metal4 and Metal5, whose
+# coupling to them moved the macro clock leads past their bound, and each
+# layer left alone is a mask the chip keeps.
+SPARE_MAX_ROUTING_LAYER = Metal3
 SPARE_REACH        = 350
 SPARE_BUFFER_REACH = 700
 
@@ -21,10 +25,11 @@ fast-eco-inputs:
 # cannot be reached. The router names such a pin, the spare is excluded and
 # the change planned again, until the route passes or SPARE_TRIES runs out.
 SPARE_TRIES = 40
-SPARE_ENV = ECO_OUT=$(FAST_ECO_DIR) SPARE_START=$(FAST_ECO_START) SPARE_EDITS=$(FAST_ECO_DIR)/plan/edits.txt
+SPARE_ENV = ECO_OUT=$(FAST_ECO_DIR) SPARE_START=$(FAST_ECO_START) SPARE_EDITS=$(FAST_ECO_DIR)/plan/edits.txt \
+            SPARE_MAX_ROUTING_LAYER=$(SPARE_MAX_ROUTING_LAYER)
 SPARE_LAYPNR = $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
 SPARE_SCRIPTS = flow/spare_plan.py flow/spare_edit.tcl flow/spare_route.tcl flow/common.tcl flow/backend.tcl
-SPARE_VARS = SPARE_REACH SPARE_BUFFER_REACH SPARE_TRIES MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS ROUTER_SETUP \
+SPARE_VARS = SPARE_REACH SPARE_BUFFER_REACH SPARE_TRIES MIN_ROUTING_LAYER SPARE_MAX_ROUTING_LAYER GRT_ADJUSTMENTS ROUTER_SETUP \
              DRT_END_ITER DRT_SEED DRT_TOOL_ARGS
 
 $(FAST_ECO_DIR)/route/inputs.sha256: fast-eco-inputs
