@@ -84,7 +84,7 @@ define fill_revision
 # STAMP
 $(FILL_ROOT)/$(1)/inputs.sha256: fill-inputs
 	@mkdir -p $$(@D)
-	@{ $$(FILL_TOOL_VERSION); klayout -v; \
+	@{ $$(FILL_TOOL_VERSION); klayout -v; $$(PYTHON) -c 'import klayout; print("klayout module", klayout.__version__)'; \
 	   $$(foreach name,$$(FILL_SETTINGS),echo '$$(name)=$$($$(name))';) \
 	   sha256sum $$(FILL_SCRIPTS) $$(FILL_KIT) $$(FILL_FROM_$(1)).def $$(FILL_FROM_$(1)).gds; \
 	 } > $$@.new
