@@ -4,6 +4,7 @@ import sys
 
 OUTPUTS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
 BUFFERS = re.compile(r"sg13g2_buf_\d+$")
+INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 
 
 def stop(message):
@@ -118,7 +119,31 @@ def nearest_groups(centers, point, count, taken=()):
     return order[:count]
 
 
-def change(design, centers, reach):
+# A net that carries y_valid with a load to spare: y_valid itself drives as
+# many loads as the limit allows, and repair gave it buffered copies.
+def valid_copy(design, net, point, max_fanout):
+    found = []
+    pending = [(net, False)]
+    seen = set()
+    while pending:
+        current, inverted = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        loads = [(cell, pin) for cell, pin in design.nets[current] if pin not in OUTPUTS and cell != "PIN"]
+        if not inverted and len(loads) < max_fanout:
+            found.append(current)
+        for cell, pin in loads:
+            master = design.cells[cell][0]
+            for kind, flips in ((BUFFERS, False), (INVERTERS, True)):
+                if kind.match(master):
+                    pending.append((design.pins[(cell, "X" if kind is BUFFERS else "Y")], inverted != flips))
+    if not found:
+        stop(f"no copy of {net} with fewer than {max_fanout} loads")
+    return min(found, key=lambda name: manhattan(design.place(design.driver(name)[0]), point))
+
+
+def change(design, centers, reach, max_fanout):
     gates = []
     events = []
     receivers = []
@@ -156,6 +181,7 @@ def change(design, centers, reach):
         event_group = min(choices, key=lambda group: manhattan(centers[group], target))
         used.add(event_group)
         lowest = {}
+        tops = {}
         for part in ("i", "q"):
             bits = [q(f"{act}.y_{part}[{bit}]$_DFF_P_") for bit in range(14)]
             prefix = f"sym_b{band}_{part}"
@@ -170,7 +196,11 @@ def change(design, centers, reach):
             gates.append((f"{prefix}_zeros", "nor2", [f"{prefix}_low", f"{prefix}_high_far"], None, near))
             gates.append((f"{prefix}_not_lowest", "nand2", [f"{prefix}_zeros", bits[13]], None, near))
             # mux2: S low takes A0
-            gates.append((f"{prefix}_bit0", "mux2", [valid, ("net", design.net_at(output, "D")), f"{prefix}_not_lowest"],
+            # Where y is -8192 or -8191, bit 13 is set and bit 13's D equals
+            # y_valid, which has no load to spare.
+            top_bit = ("net", design.net_at(f"{act}.out_{part}[13]$_DFF_PP0_", "D"))
+            tops[part] = top_bit
+            gates.append((f"{prefix}_bit0", "mux2", [top_bit, ("net", design.net_at(output, "D")), f"{prefix}_not_lowest"],
                           (output, "D"), near))
             receivers.append((output, "D", f"{prefix}_bit0"))
             # bit 13 set and bit 0 clear, a mux with its A1 on the group's tie
@@ -184,12 +214,14 @@ def change(design, centers, reach):
         # the released clip flag at the clock gate.
         flag = design.net_at(gate, pin)
         prefix = f"sym_b{band}"
-        events.append((f"{prefix}_not_valid", "inv", [valid], None, event_group))
-        events.append((f"{prefix}_lowest", "a21oi", [lowest["i"], lowest["q"], f"{prefix}_not_valid"], None, event_group))
-        events.append((f"{prefix}_lowest_out", "buf", [f"{prefix}_lowest"], None, event_group))
-        events.append((f"{prefix}_repeat", "repeat", [f"{prefix}_lowest_out"], (gate, pin), None))
-        events.append((f"{prefix}_no_event", "nor2", [("net", flag), f"{prefix}_repeat"], None, west[band]))
-        events.append((f"{prefix}_event", "inv", [f"{prefix}_no_event"], (gate, pin), west[band]))
+        copy = valid_copy(design, valid[1], centers[event_group], max_fanout)
+        events.append((f"{prefix}_lowest", "nand2", [lowest["i"], lowest["q"]], None, event_group))
+        events.append((f"{prefix}_no_lowest", "nand2", [f"{prefix}_lowest", ("net", copy)], None, event_group))
+        events.append((f"{prefix}_no_lowest_out", "buf", [f"{prefix}_no_lowest"], None, event_group))
+        events.append((f"{prefix}_repeat", "repeat", [f"{prefix}_no_lowest_out"], (gate, pin), None))
+        # Both sit at the clock gate, where the clip flag already arrives.
+        events.append((f"{prefix}_no_flag", "inv", [("net", flag)], (gate, pin, "at"), west[band]))
+        events.append((f"{prefix}_event", "nand2", [f"{prefix}_no_flag", f"{prefix}_repeat"], (gate, pin), west[band]))
         receivers.append((gate, pin, f"{prefix}_event"))
 
     # CONFIG[4]
@@ -221,7 +253,6 @@ FORMS = {
               ("sg13g2_o21ai_1", [["A1", "A2"], ["B1"]], "Y", 40)],
     "nand3": [("sg13g2_nand3_1", [["A"], ["B"], ["C"]], "Y", 0)],
     "o21ai": [("sg13g2_o21ai_1", [["A1"], ["A2"], ["B1"]], "Y", 0)],
-    "a21oi": [("sg13g2_a21oi_1", [["A1"], ["A2"], ["B1"]], "Y", 0)],
     "mux2": [("sg13g2_mux2_1", [["A0"], ["A1"], ["S"]], "X", 0)],
     "inv": [("sg13g2_inv_1", [["A"]], "Y", 0),
             ("sg13g2_nand2_1", [["A", "B"]], "Y", 40),
@@ -239,6 +270,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the released routed DEF")
     parser.add_argument("--reach", type=float, required=True, help="um a spare gate may drive")
     parser.add_argument("--buffer-reach", type=float, required=True, help="um a buffer may drive")
+    parser.add_argument("--max-fanout", type=int, required=True, help="loads a net may drive")
     parser.add_argument("--exclude", help="spares whose pins the router cannot reach, one name a line")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
@@ -265,7 +297,7 @@ def main():
                 if name not in spares:
                     stop(f"excluded {name} is not a spare")
                 free.discard(name)
-    gates, receivers = change(design, centers, args.buffer_reach)
+    gates, receivers = change(design, centers, args.buffer_reach, args.max_fanout)
 
     # PLACES
     def where(source):
