@@ -11,6 +11,10 @@ FAST_ECO_START  = $(BUILD)/fast/flow/final/$(TOP).def
 # coupling to them moved the macro clock leads past their bound, and each
 # layer left alone is a mask the chip keeps.
 SPARE_MAX_ROUTING_LAYER = Metal3
+
+# Sign-off's fanout bound. y_valid already drives eight loads, so the
+# change takes it from a buffered copy.
+SPARE_MAX_FANOUT = 8
 SPARE_REACH        = 350
 SPARE_BUFFER_REACH = 700
 
@@ -29,7 +33,7 @@ SPARE_ENV = ECO_OUT=$(FAST_ECO_DIR) SPARE_START=$(FAST_ECO_START) SPARE_EDITS=$(
             SPARE_MAX_ROUTING_LAYER=$(SPARE_MAX_ROUTING_LAYER)
 SPARE_LAYPNR = $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
 SPARE_SCRIPTS = flow/spare_plan.py flow/spare_edit.tcl flow/spare_route.tcl flow/common.tcl flow/backend.tcl
-SPARE_VARS = SPARE_REACH SPARE_BUFFER_REACH SPARE_TRIES MIN_ROUTING_LAYER SPARE_MAX_ROUTING_LAYER GRT_ADJUSTMENTS ROUTER_SETUP \
+SPARE_VARS = SPARE_REACH SPARE_BUFFER_REACH SPARE_MAX_FANOUT SPARE_TRIES MIN_ROUTING_LAYER SPARE_MAX_ROUTING_LAYER GRT_ADJUSTMENTS ROUTER_SETUP \
              DRT_END_ITER DRT_SEED DRT_TOOL_ARGS
 
 $(FAST_ECO_DIR)/route/inputs.sha256: fast-eco-inputs
@@ -45,6 +49,7 @@ $(FAST_ECO_DIR)/route/$(TOP).def: $(FAST_ECO_DIR)/route/inputs.sha256
 	while :; do \
 	  try=$$((try + 1)); \
 	  python3 flow/spare_plan.py --def $(FAST_ECO_START) --reach $(SPARE_REACH) --buffer-reach $(SPARE_BUFFER_REACH) \
+	    --max-fanout $(SPARE_MAX_FANOUT) \
 	    --exclude $(FAST_ECO_DIR)/plan/excluded.txt --edits $(FAST_ECO_DIR)/plan/edits.txt \
 	    --report $(FAST_ECO_DIR)/plan/spares.rpt || exit 1; \
 	  $(SPARE_ENV) $(SPARE_LAYPNR) -log $(FAST_ECO_DIR)/edit/spare_edit.log flow/spare_edit.tcl > /dev/null 2>&1 \
