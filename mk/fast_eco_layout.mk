@@ -104,3 +104,37 @@ fast-eco-scripts: fast-eco-layout fast-eco-metal-only fast-eco-equivalence fast-
                   fast-eco-bench
 
 fast-eco-faults: fast-eco-metal-only-fault fast-eco-equivalence-fault fast-eco-bench-fault fast-eco-compare-fault
+
+# PICTURE
+# The changed nets (green) and the spares used over the released cells.
+.PHONY: fast-eco-picture
+fast-eco-picture:
+	@test -s $(FAST_ECO_FINAL)/$(TOP).def || { echo "fast-eco-picture: no $(FAST_ECO_FINAL)/$(TOP).def"; exit 1; }
+	@awk 'NR > 1 && $$3 ~ /^spare_/ {print $$3}' $(FAST_ECO_DIR)/plan/spares.rpt > $(FAST_ECO_DIR)/plan/spares_used.txt
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEF=$(MACRO_LEF) \
+	  PICTURE_DEF=$(FAST_ECO_FINAL)/$(TOP).def PICTURE_NETS=$(FAST_ECO_DIR)/edit/touched.txt \
+	  PICTURE_CELLS=$(FAST_ECO_DIR)/plan/spares_used.txt PICTURE=doc/images/change_fast_eco.png PICTURE_WIDTH=1000 \
+	  timeout 600 openroad -gui -threads 4 -no_splash -exit -log $(FAST_ECO_FINAL)/picture.log flow/change_picture.tcl
+	@test -s doc/images/change_fast_eco.png || { echo "fast-eco-picture: no picture written"; exit 1; }
+
+# TIMING WITH FILL
+FILL_TIMING_UNFILLED_fast_eco = $(FAST_ECO_FINAL)/$(TOP).def
+FILL_TIMING_GROUNDED_fast_eco = $(BUILD)/fill/fast_eco/grounded.def
+FILL_TIMING_SIGNOFF_fast_eco ?= $(BUILD)/signoff/$(TOP)_fast_eco
+FILL_TIMING_SDC_func_fast_eco = $(FAST_SDC)
+
+.PHONY: fill-extract-fast_eco fill-timing-fast_eco fill-timing-fast-eco-check
+fill-extract-fast_eco: $(FILL_TIMING_DIR)/fast_eco/capacitance.rpt
+
+fill-timing-fast_eco: $(FILL_TIMING_DIR)/fast_eco/fill_timing.csv
+	@cat $(FILL_TIMING_DIR)/fast_eco/spef_match.rpt | sed 's/^/SPEF without fill against sign-off, /'
+	@cat $(FILL_TIMING_DIR)/fast_eco/runtime_extraction.txt $(FILL_TIMING_DIR)/fast_eco/runtime_timing.txt
+
+fill-timing-fast-eco-check: fill-timing-fast_eco
+	@python3 scripts/fill_timing_table.py check $(FILL_TIMING_DIR)/fast_eco/fill_timing.csv
+
+# HAND-OFF
+.PHONY: handoff-fast-eco
+handoff: handoff-fast-eco
+handoff-fast-eco: fast-eco-layout fill-fast-eco fill-extract-fast_eco
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_FROM=$(FAST_ECO_FINAL) HANDOFF_REVISION=fast_eco SDC=$(FAST_SDC)
