@@ -381,12 +381,80 @@ revision's function built from the RTL at 6.25 ns in the released outline.
        level's slack, the second revision or an own script.
      - the lock check
 
+Review of the metal-only revision plan
+--------------------------------------
+
+These findings concern the plan of the speed grade's metal-only revision,
+symmetric output saturation and ``CONFIG[4]`` on the speed grade's spare
+gates with the base layers as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``y`` is gated by the sample valid and has no reset. A sample that
+       rounds to exactly -8192 (``y_i`` = 0x2000, clip flag 0) followed by
+       ten cycles without a valid leaves ``y`` at 0x2000, so an event read
+       from ``y`` alone fires every cycle and OUT_CLIPS reads 11 instead
+       of 1. After a clk-domain reset with no traffic it counts every
+       cycle, and at power-up the event is unknown in the four-state run.
+     - medium
+     - Every term read from ``y`` is qualified by ``y_valid``: the event
+       is the clip flag, or ``y_valid`` with either component at -8192.
+     - the directed part of the level's saturation case (a gap and a
+       reset with no traffic after -8192 samples), its fault copy without
+       the ``y_valid`` term, and the four-state run of the level
+   * - M2
+     - The second revision's ECO rerouted 1,186 nets over the block. The
+       recurrence's keep-out nets on Metal5 also block TopMetal1 fill, so
+       one moved keep-out net moves TopMetal1 fill. The fill was not known
+       to repeat: the base's densities moved by up to 0.1 points
+       (TopMetal1 34.52% against 34.62%) between releases 1.1 and 2.0 on
+       the same DEF. An XOR of two fills made in one run can pass while
+       both differ from the released masks.
+     - high
+     - Only the changed nets are routed, and every other net keeps its
+       wires. The released fill stays, and only the metal fill in the
+       windows that the changed routes cross is made again. The fill's
+       repeat for one DEF is checked, and the XOR runs against the rebuilt
+       released GDS, held to committed per-layer digests.
+     - the metal-only check, the mask XOR, the digest check and the
+       repeated fill
+   * - M3
+     - Only spare and tie connections were allowed, yet at least seven
+       pins of other cells take new nets: D of ``out_i[0]`` and
+       ``out_q[0]`` in both bands, the clip flag's input at each OUT_CLIPS
+       clock gate enable, and the read path of bit 4. Read literally the
+       change cannot be built, and the frozen keys named would not flag
+       any other edit.
+     - low
+     - The receiving pins are named as the only other allowed edits, and
+       the frozen table also keeps the netlist, with its exceptions named.
+     - the frozen check of the level and the metal-only check
+   * - M4
+     - The plan put the output stage east of the spine, while the
+       placement put it in the channels, which changes which spare groups
+       are near and how long the count path runs. The count was about 67
+       gates with no margin in mux2 and nand3 of the eastern groups.
+     - low
+     - The output registers' places are read from the released DEF before
+       the groups are chosen, and the spare report gives each gate with
+       its spare, group and distance.
+     - the level's spare report
+
 State
 -----
 
 The state is that of the closing run of release 2.0 (commit 9f503fd, base
 placement database 4d65952cc04d), recorded in ``runs/signoff.csv``; the
-two released levels are those of release 1.1.
+two released levels are those of release 1.1. The rows M1 to M4 are those
+of the metal-only revision (``runs/fast_eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -465,3 +533,25 @@ two released levels are those of release 1.1.
        recovery of the clk-domain reset 1.486 ns and 1.294 ns with fill
    * - G5
      - closed: the lock check passes with the row ``*`` alone
+   * - M1
+     - closed: the directed part of the level's saturation case counts a
+       -8192 sample before a ten-cycle gap once and leaves OUT_CLIPS at 0
+       after a reset with no traffic; the copy without the ``y_valid``
+       term fails it, and the level's four-state run passes
+   * - M2
+     - closed for the level: 213 changed nets routed alone, every other
+       net's wiring equal to the release's; fill refilled in 10 um windows
+       only; the XOR against the rebuilt release shows no frozen layer
+       changed, and the rebuilt release matches its committed digests. The
+       base's 0.1-point density move of release 1.1 is not reproduced: the
+       fill repeats shape for shape in 57 runs, and that run's inputs were
+       not kept
+   * - M3
+     - closed: the frozen check keeps the netlist with the spares and the
+       seven receiving cells as its only exceptions, and the metal-only
+       check allows no other rewired pin
+   * - M4
+     - closed: the plan reads the output registers' places from the
+       released DEF; 83 spares used in 18 groups (the plan's 67 had no
+       buffers between groups), the report gives each with its group and
+       distance

@@ -185,6 +185,47 @@ APB transfers end at a fixed pclk edge at 160 MHz, where they could end at
 either of two at 137.5 MHz (interface specification, "APB transfers").
 Software that waits for PREADY, as it must, sees no difference.
 
+Metal-only revision of the speed grade
+--------------------------------------
+
+The level ``dhulera_dpd_fast_eco`` is the speed grade with symmetric output
+saturation, made in metal alone on the speed grade's spare gates. It drops
+into the speed grade's slot with nothing else changed for the chip: pins,
+pin order, LEF abstract, clocks, port budgets and scan are the speed
+grade's, and sign-off's frozen check holds every cell and its place, the
+pins, the outline and the clock tree to the speed grade's final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - speed grade
+     - metal-only revision
+   * - ``outB_i``, ``outB_q`` range
+     - -8192 to 8191
+     - -8191 to 8191
+   * - OUT_CLIPS counts
+     - rounded sums outside -8192 to 8191
+     - rounded sums outside -8191 to 8191, at the same edge
+   * - ``CONFIG[4]`` (SYMMETRIC_CLIP)
+     - 0
+     - 1
+   * - mean clk insertion delay, slow / typ / fast
+     - 2.110 / 1.365 / 0.942 ns
+     - 2.108 / 1.363 / 0.940 ns
+   * - masks that differ
+     - 
+     - Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+
+Software that negates or conjugates output samples needs no guard against
+-8192 when ``CONFIG[4]`` reads 1. Every layer below Metal1, Metal1 itself,
+TopVia1 and TopMetal1 are exactly the speed grade's, the fill included;
+the eight masks above are new. The revision's hand-off folder
+(``build/handoff/fast_eco``) carries its own GDS, netlists, SPEFs and
+timing views; the LEF and the pin order equal the speed grade's. The block
+carries its own fill, so the chip keeps fill out of the block's outline on
+every layer below TopMetal2, as for the other levels.
+
 Scan
 ----
 

@@ -42,7 +42,9 @@ qualified by their valid, with no backpressure.
      - 14 each
      - out
      - clk
-     - predistorted sample, input's LSB; zero while ``outB_valid`` is low
+     - predistorted sample, input's LSB; zero while ``outB_valid`` is
+       low. -8192 to 8191, and -8191 to 8191 in the metal-only revision
+       of the speed grade (``CONFIG[4]`` set)
    * - ``obsB_valid``
      - 1
      - in

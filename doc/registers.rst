@@ -19,8 +19,10 @@ registers stand at ``0x100 * (B + 1)`` plus the offset.
    * - 0x004
      - CONFIG
      - RO
-     - [3:0] ERROR_WIDTH
-     - ERROR_WIDTH
+     - [3:0] ERROR_WIDTH, [4] SYMMETRIC_CLIP (1 in the metal-only
+       revision of the speed grade, whose outputs saturate to -8191 to
+       8191; 0 in the other levels)
+     - ERROR_WIDTH, with SYMMETRIC_CLIP
    * - 0x008
      - CTRL
      - RW
@@ -66,7 +68,8 @@ registers stand at ``0x100 * (B + 1)`` plus the offset.
    * - B + 0x08
      - OUT_CLIPS
      - RO
-     - [15:0] outputs saturated, saturating count
+     - [15:0] outputs saturated, saturating count (in the metal-only
+       revision, outputs outside -8191 to 8191)
      - 0x00000000
    * - B + 0x0C
      - GAIN_SATS

@@ -790,3 +790,103 @@ Power scales with the clock, from 109.3 mW at the released workload to
 about 130 mW planned, and the static IR drop rises with it from the
 released 0.093% on VDD, against a limit of 3% per rail. Sign-off of
 release 2.0 measured 125.3 mW and 0.104% (1.25 mV) at 160 MHz.
+
+Metal-only revision of the speed grade
+--------------------------------------
+
+The level ``dhulera_dpd_fast_eco`` is the speed grade with symmetric output
+saturation, built as a chip team builds a change once the base masks are
+made: on the speed grade's routed layout, in the spare gates and in metal
+alone. Every layer below Metal1 stays as released, and so do TopVia1,
+TopMetal1 and their fill. The other three levels are unchanged.
+
+Each output component saturates to -8191 to 8191, so no output sample takes
+-8192, which has no positive counterpart and overflows a later negation
+such as a conjugate. A rounded value of -8192 or below gives -8191.
+OUT_CLIPS counts a valid sample whose rounded value lies outside -8191 to
+8191 in either component, and it changes at edge 8 as before. ``CONFIG[4]``
+(SYMMETRIC_CLIP) reads 1 in this level and 0 in the others. With the
+actuator disabled the output is the input sample, which never reaches
+-8192, so nothing changes. Latency, throughput and every other register
+are as in the speed grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - speed grade
+     - metal-only revision
+   * - output range
+     - -8192 to 8191
+     - -8191 to 8191
+   * - OUT_CLIPS event
+     - rounded sum outside -8192 to 8191
+     - rounded sum outside -8191 to 8191
+   * - ``CONFIG[4]``
+     - 0
+     - 1
+   * - layers that may differ
+     - 
+     - Metal1 to Metal5 and Via1 to Via4, with the metal fill where the
+       changed routes run
+
+No register is added, because the spare groups hold no flip-flop. The
+change is combinational between registers that exist:
+
+- Bit 0 of each output register takes ``y[0]`` ORed with ``y == -8192``,
+  gated by ``y_valid`` as before. Only bit 0 differs between -8192 and
+  -8191.
+- The count event is the registered clip flag, or ``y_valid`` with either
+  component of ``y`` at -8192. ``y`` is gated by the sample valid and has
+  no reset, so it keeps the last sample through gaps and resets, and every
+  term read from it is qualified by ``y_valid``. Without that, a sample at
+  exactly -8192 followed by a ten-cycle gap would count eleven times, and
+  the count would run after a reset with no traffic.
+- ``CONFIG[4]`` is ORed into bit 4 of the bridge's read hold register when
+  the held address is CONFIG. A table transfer holds the TABLE_DATA
+  address, so the term is 0 there.
+
+The RTL patch changes the next state of exactly these registers and gates:
+bit 0 of ``out_i`` and ``out_q`` of each band, each band's OUT_CLIPS clock
+gate enable, and bit 4 of the read hold register. Equivalence then holds
+register by register between the patched RTL and the changed layout.
+
+Spares and routes
+~~~~~~~~~~~~~~~~~
+
+The compare of one component with -8192 is a 14-input AND. Six nor2 pairs
+of bits 12 to 1 feed two nand3 and one nor2. A nand2 of that with bit 13
+selects the output mux, whose other input is bit 13's own D (``y_valid``
+and bit 13, which equals ``y_valid`` wherever the mux selects it). A mux
+used as an AND of bit 13 and not bit 0 (its A1 on the group's tie cell)
+and a nand2 give the compare for the count event. ``y_valid`` already
+drives the eight loads that the fanout bound allows, so the event takes a
+buffered copy of it that the layout already holds. Each half of a compare
+sits in one spare group, and a buffer carries each net between groups, so
+no spare gate drives a long wire. The event is formed in a fifth group
+within a buffer's reach of both compares and toward the OUT_CLIPS clock
+gate, up to 2 mm west. Buffers about 600 um apart carry it there, and an
+inverter and a nand2 beside the gate OR it with the clip flag. The CONFIG
+decode takes two groups beside the read hold register. The output
+registers stand in the channels and beside the east spine (band 0 near
+x 2060 um, band 1 near x 1540 um), so each band's compares take the four
+groups nearest its ``y`` registers.
+
+The count event reaches the clock gate's enable, which is timed at the
+gate's clock, about 0.7 ns ahead of the leaf clocks, so it is the change's
+tightest path. The output bits and the read bit keep several nanoseconds.
+
+Only the nets whose pins change are routed, on Metal2 and Metal3. Every
+other net keeps its wires, the clock nets and the recurrence's keep-out
+nets above all. On Metal4 and Metal5 the new routes lay beside the clock
+trunks and moved the clock's insertion delay and the macro clock leads, so
+they are kept off those layers. A changed net loses its old wires, on
+whatever layer they lay, so Metal4, Metal5, Via3 and Via4 also change
+where such nets ran. No antenna diode can be added, so the route must
+leave no antenna violation by itself.
+
+The released fill stays. The metal fill is made again only in the fill
+windows that the changed routes cross, on those layers, and the front-end
+fill must come out as released. A layer-by-layer XOR against the released
+speed grade's filled GDS, itself held to committed per-layer digests,
+must show no difference below Metal1 nor on TopVia1 and TopMetal1.
