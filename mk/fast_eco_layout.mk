@@ -118,6 +118,9 @@ fast-eco-picture:
 	@test -s doc/images/change_fast_eco.png || { echo "fast-eco-picture: no picture written"; exit 1; }
 
 # TIMING WITH FILL
+# This file is read before the timing with fill, so the folder is set here
+# as it is there, for the targets below.
+FILL_TIMING_DIR ?= $(BUILD)/fill_timing
 FILL_TIMING_UNFILLED_fast_eco = $(FAST_ECO_FINAL)/$(TOP).def
 FILL_TIMING_GROUNDED_fast_eco = $(BUILD)/fill/fast_eco/grounded.def
 FILL_TIMING_SIGNOFF_fast_eco ?= $(BUILD)/signoff/$(TOP)_fast_eco
