@@ -50,3 +50,20 @@ dhulera_dpd_fast,setup_slack_ns,0.422403
 dhulera_dpd_fast,synth_cells,38598
 dhulera_dpd_fast,timed_endpoints,22904
 dhulera_dpd_fast,wire_length_um,2.86994e+06
+dhulera_dpd_fast_eco,bench_latency_cycles,8
+dhulera_dpd_fast_eco,bench_samples_per_cycle,1
+dhulera_dpd_fast_eco,bench_update_latency_cycles,6
+dhulera_dpd_fast_eco,bench_updates_per_cycle,1
+dhulera_dpd_fast_eco,cell_area_um2,703641
+dhulera_dpd_fast_eco,core_area_um2,2.88043e+06
+dhulera_dpd_fast_eco,die_area_um2,2.99165e+06
+dhulera_dpd_fast_eco,excepted_endpoints,572
+dhulera_dpd_fast_eco,exceptions,10
+dhulera_dpd_fast_eco,hold_slack_ns,0.135669
+dhulera_dpd_fast_eco,max_delays_ns,6.25
+dhulera_dpd_fast_eco,period_ns,6.25
+dhulera_dpd_fast_eco,power_mw,125.422
+dhulera_dpd_fast_eco,setup_slack_ns,0.422155
+dhulera_dpd_fast_eco,synth_cells,39508
+dhulera_dpd_fast_eco,timed_endpoints,22904
+dhulera_dpd_fast_eco,wire_length_um,2.90237e+06
