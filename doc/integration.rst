@@ -222,9 +222,13 @@ Software that negates or conjugates output samples needs no guard against
 TopVia1 and TopMetal1 are exactly the speed grade's, the fill included;
 the eight masks above are new. The revision's hand-off folder
 (``build/handoff/fast_eco``) carries its own GDS, netlists, SPEFs and
-timing views; the LEF and the pin order equal the speed grade's. The block
+timing views. Its pins and pin order equal the speed grade's; its LEF
+differs only in the obstructions, which follow the new routes. The block
 carries its own fill, so the chip keeps fill out of the block's outline on
-every layer below TopMetal2, as for the other levels.
+every layer below TopMetal2, as for the other levels. With that fill the
+revision keeps 0.157 ns of setup (band 0's count event into its OUT_CLIPS
+clock gate) and 0.131 ns of hold in sign-off's scale, against 0.236 ns and
+0.131 ns for the speed grade (``runs/release_2_1.rst``).
 
 Scan
 ----

@@ -239,6 +239,15 @@ grid, recurrence 0.723 ns at placement estimate, insertion within 0.070 ns
 of the released base's, bench 12 of 12) passed, and each fault target
 failed as it must.
 
+The closing run of release 2.1 rebuilt the same final DEF (content hash
+cf2772ddd455) and ended SIGNOFF PASS on the level. Its timing with fill in
+sign-off's scale: setup 0.157 ns (band 0's count event; the fill costs
+0.265 ns on that path), the read bit 0.201 ns, hold 0.131 ns, recurrence
+0.684 ns, recovery 1.278 ns. The count event's Q half takes its sign mux
+from group 29, 566 um from its compare, because group 31's mux went to the
+output bit once ``spare_30_6`` was excluded; placing the output mux after
+the compare would keep it home, and was not tried.
+
 Not looked at: keeping the changed nets' released wires and routing only
 new branches, which would leave Metal4, Metal5, Via3 and Via4 unchanged;
 floating fill; crosstalk on the new Metal2 and Metal3 routes.

@@ -250,3 +250,13 @@ reasoning.
      - 0
      - 703,641
      - speed_grade
+   * - metal-only revision of the speed grade on its spares, changed nets
+       routed alone on Metal2 and Metal3, window fill
+     - GDS, whole sign-off, timing with fill
+     - 0.239; 0.422 (sign-off), 0.157 with fill
+     - 0
+     - 0.122; 0.136 (sign-off), 0.131 with fill
+     - 
+     - 0
+     - 703,641
+     - fast_eco
