@@ -117,11 +117,13 @@ Figures of the fourth level
 Release runs
 ------------
 
-``signoff run --release`` was run on the fourth level only, from the
-project checkout on the working build, whose final DEF and filled GDS
-equal the closing run's (see below). The release runs of the other three
-levels were not repeated for release 2.1; their layouts and recorded
-figures are those of release 2.0, whose release runs passed.
+``signoff run signoff/dhulera_dpd_fast_eco.toml --release`` passed on the
+fourth level (SIGNOFF PASS, 31 checks with lock and record, about 11
+minutes), run from the project checkout on the working build, whose final
+DEF (cf2772ddd455) and filled GDS are those the closing run rebuilt (the
+digest check and XOR pass on both). The release runs of the other three
+levels were not repeated for release 2.1 for lack of time; their layouts
+and recorded figures are those of release 2.0, whose release runs passed.
 
 Fill repeat
 -----------
