@@ -49,7 +49,7 @@ scripts in that run:
 
 - metal-only check PASS (139,214 components unchanged, 277 pins
   rewired, 213 nets rerouted, every other net's wiring as released);
-- eqcheck EQUIVALENT against the patched RTL; sign-off's equiv and rtl
+- equivalence of the routed netlist and the patched RTL proved; sign-off's equiv and rtl
   pass (rtl leaves 510 of 17,002 points on random cycles);
 - scan shift through all eight chains, four-state run, clock wires
   (1,293 of 1,293 equal), frozen grid, recurrence (0.806 ns at the
