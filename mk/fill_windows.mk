@@ -13,8 +13,9 @@ FILL_WINDOWS_FOLDERS   = $(FILL_ROOT)/fast_eco $(FILL_WINDOWS_TEST)/same $(FILL_
 # About two 5 um fill bars with their spaces: smaller leaves more holes at the seams, larger refills more metal along each route.
 FILL_WINDOW = 10
 
-# The change's own masks. TopMetal1 and its fill must stay as released.
-FILL_WINDOW_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
+# The layers on which the change draws. Metal4, Metal5 and TopMetal1 and
+# their fill must stay as released.
+FILL_WINDOW_LAYERS = Metal1 Metal2 Metal3
 
 FILL_WINDOWS_SCRIPTS  = $(FILL_SCRIPTS) flow/fill_windows.py flow/fill_front_keep.py scripts/check_fill_front.py
 FILL_RELEASED_FILES   = metal_shapes.txt fill_shapes.txt keepout_nets.txt keepout_shapes.txt \

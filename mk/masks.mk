@@ -1,14 +1,15 @@
 # MASKS OF THE SPEED GRADE'S METAL-ONLY REVISION
 # The released speed grade's filled GDS is held by per-layer digests that
 # are committed, and the metal-only revision is compared with it layer by
-# layer. Only the lower metal stack, Metal1 to Metal5 and the vias between,
-# may differ; every other layer must come out as released.
+# layer. Only the masks that the new routes use, Metal1 to Metal3 and Via1
+# and Via2, may differ; the changed nets keep their released wires on Via3
+# to Metal5, and every other layer must come out as released.
 MASKS_DIR      ?= $(BUILD)/masks
 MASKS_RELEASED ?= $(FILL_ROOT)/fast/$(TOP).gds
 MASKS_NEW      ?= $(FILL_ROOT)/fast_eco/$(TOP).gds
 MASKS_DIGESTS   = fast_eco/released_fast.digests
 MASKS_NAMES     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-MASKS_FREE      = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+MASKS_FREE      = Metal1 Via1 Metal2 Via2 Metal3
 MASKS_THREADS   = 4
 MASKS_PYTHON    = timeout 1800 $(PYTHON)
 MASKS_FAULT     = $(MASKS_DIR)/fault
@@ -51,8 +52,9 @@ fast-eco-xor:
 # FAULTS
 # Copies of the released GDS with shapes of the top cell moved by 0.2 um.
 # One Metal3 wire moved must fail the digest check on Metal3 alone. One Activ
-# fill square and one TopMetal1 strap moved must fail the XOR on both, while
-# the moved Metal3 wire alone passes it as a change of the free stack.
+# fill square, one Metal4 wire and one TopMetal1 strap moved must fail the XOR
+# on all three, while the moved Metal3 wire alone passes it as a change of the
+# free stack.
 masks-moved = $(MASKS_PYTHON) scripts/gds_move_shape.py --gds $(MASKS_RELEASED) --top $(TOP) $(2) --out $(1) > /dev/null
 
 fast-digests-fault:
@@ -73,17 +75,18 @@ fast-digests-fault:
 fast-eco-xor-fault:
 	@$(call masks-ready,$(MASKS_RELEASED))
 	@rm -rf $(MASKS_FAULT)/xor && mkdir -p $(MASKS_FAULT)/xor
-	@$(call masks-moved,$(MASKS_FAULT)/xor/frozen.gds,--move 1 22 0.2 0 --move 126 0 0.2 0)
+	@$(call masks-moved,$(MASKS_FAULT)/xor/frozen.gds,--move 1 22 0.2 0 --move 50 0 0.2 0 --move 126 0 0.2 0)
 	@status=0; \
 	$(MASKS_XOR) --released $(MASKS_RELEASED) --new $(MASKS_FAULT)/xor/frozen.gds \
 	  --report $(MASKS_FAULT)/xor/frozen.rpt > /dev/null 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q '^1/22 .* FAIL$$' $(MASKS_FAULT)/xor/frozen.rpt \
+	   || ! grep -q '^50/0 .* FAIL$$' $(MASKS_FAULT)/xor/frozen.rpt \
 	   || ! grep -q '^126/0 .* FAIL$$' $(MASKS_FAULT)/xor/frozen.rpt; then \
 	  cat $(MASKS_FAULT)/xor/frozen.rpt; \
-	  echo "fast-eco-xor-fault: the moved Activ and TopMetal1 shapes were not both reported (exit $$status)"; exit 1; \
+	  echo "fast-eco-xor-fault: the moved Activ, Metal4 and TopMetal1 shapes were not all reported (exit $$status)"; exit 1; \
 	fi; \
 	grep ' differs: \|^mask-xor' $(MASKS_FAULT)/xor/frozen.rpt; \
-	echo "fast-eco-xor-fault: the moved Activ and TopMetal1 shapes reported"
+	echo "fast-eco-xor-fault: the moved Activ, Metal4 and TopMetal1 shapes reported"
 	@$(call masks-moved,$(MASKS_FAULT)/xor/metal3.gds,--move 30 0 0.2 0)
 	@status=0; \
 	$(MASKS_XOR) --released $(MASKS_RELEASED) --new $(MASKS_FAULT)/xor/metal3.gds \
