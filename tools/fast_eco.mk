@@ -7,10 +7,17 @@ FAST_ECO_DIR   ?= $(BUILD)/fast_eco
 FAST_ECO_START  = $(BUILD)/fast/flow/final/$(TOP).def
 
 # A spare gate drives at most SPARE_REACH um, a buffer SPARE_BUFFER_REACH.
-# The changed nets stay below the clock trunks on Metal4 and Metal5, whose
-# coupling to them moved the macro clock leads past their bound, and each
-# layer left alone is a mask the chip keeps.
-SPARE_MAX_ROUTING_LAYER = Metal3
+# The changed nets keep their released wires where they can
+# (flow/spare_keep.py), and the router draws nothing new on
+# SPARE_FROZEN_LAYERS: each layer left alone is a mask the chip keeps, and new
+# routes on Metal4 and Metal5 coupled to the clock trunks and moved the macro
+# clock leads past their bound. The router's range reaches
+# SPARE_MAX_ROUTING_LAYER so that the kept wires lie inside it. A kept wire's
+# piece below the frozen layers counts as the end at a pin when it lies within
+# SPARE_PIN_REACH um of the pin's cell.
+SPARE_MAX_ROUTING_LAYER = Metal5
+SPARE_FROZEN_LAYERS     = Via3 Metal4 Via4 Metal5
+SPARE_PIN_REACH         = 20
 
 # Sign-off's fanout bound. y_valid already drives eight loads, so the
 # change takes it from a buffered copy.
@@ -32,8 +39,10 @@ SPARE_TRIES = 40
 SPARE_ENV = ECO_OUT=$(FAST_ECO_DIR) SPARE_START=$(FAST_ECO_START) SPARE_EDITS=$(FAST_ECO_DIR)/plan/edits.txt \
             SPARE_MAX_ROUTING_LAYER=$(SPARE_MAX_ROUTING_LAYER)
 SPARE_LAYPNR = $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
-SPARE_SCRIPTS = flow/spare_plan.py flow/spare_edit.tcl flow/spare_route.tcl flow/common.tcl flow/backend.tcl
+SPARE_SCRIPTS = flow/spare_plan.py flow/spare_edit.tcl flow/spare_keep.py flow/fill_windows.py flow/spare_route.tcl \
+                flow/common.tcl flow/backend.tcl
 SPARE_VARS = SPARE_REACH SPARE_BUFFER_REACH SPARE_MAX_FANOUT SPARE_TRIES MIN_ROUTING_LAYER SPARE_MAX_ROUTING_LAYER GRT_ADJUSTMENTS ROUTER_SETUP \
+             SPARE_FROZEN_LAYERS SPARE_PIN_REACH \
              DRT_END_ITER DRT_SEED DRT_TOOL_ARGS
 
 $(FAST_ECO_DIR)/route/inputs.sha256: fast-eco-inputs
@@ -54,6 +63,10 @@ $(FAST_ECO_DIR)/route/$(TOP).def: $(FAST_ECO_DIR)/route/inputs.sha256
 	    --report $(FAST_ECO_DIR)/plan/spares.rpt || exit 1; \
 	  $(SPARE_ENV) $(SPARE_LAYPNR) -log $(FAST_ECO_DIR)/edit/spare_edit.log flow/spare_edit.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(FAST_ECO_DIR)/edit/spare_edit.log; exit 1; }; \
+	  python3 flow/spare_keep.py --released $(FAST_ECO_START) --edit $(FAST_ECO_DIR)/edit/$(TOP).def \
+	    --touched $(FAST_ECO_DIR)/edit/touched.txt --tech-lef $(TECH_LEF) --frozen-layers $(SPARE_FROZEN_LAYERS) \
+	    --pin-reach $(SPARE_PIN_REACH) --out $(FAST_ECO_DIR)/edit/$(TOP).keep.def \
+	    --blanket $(FAST_ECO_DIR)/edit/blanket.txt --report $(FAST_ECO_DIR)/edit/keep.rpt || exit 1; \
 	  $(SPARE_ENV) $(SPARE_LAYPNR) -log $(FAST_ECO_DIR)/route/spare_route.log flow/spare_route.tcl > /dev/null 2>&1 && break; \
 	  blocked=$$(sed -n 's/.*DRT-0073\] No access point for \(spare_[0-9]*_[0-9]*\)\/.*/\1/p' \
 	    $(FAST_ECO_DIR)/route/spare_route.log | head -1); \
