@@ -430,13 +430,20 @@ def main():
         stop(f"touched nets in neither DEF ({len(unknown)}): {' '.join(unknown[:5])}")
     only_before = [name for name in touched if name not in after["nets"]]
     only_after = [name for name in touched if name not in before["nets"]]
+    # A kept wire may pass from one touched net to another, so the touched
+    # nets' shapes on a frozen layer are compared together, as the mask sees them.
     for layer in frozen:
-        rerouted = [name for name in touched if
-                    sorted(shape for shape in net_shapes(name, before, tech_widths, tech_vias) if shape[0] == layer)
-                    != sorted(shape for shape in net_shapes(name, after, tech_widths, tech_vias) if shape[0] == layer)]
-        if rerouted:
-            stop(f"touched nets with other wires on {layer}, whose mask stays as released ({len(rerouted)}): "
-                 f"{' '.join(rerouted[:5])}")
+        old_shapes = Counter(shape for name in touched
+                             for shape in net_shapes(name, before, tech_widths, tech_vias) if shape[0] == layer)
+        new_shapes = Counter(shape for name in touched
+                             for shape in net_shapes(name, after, tech_widths, tech_vias) if shape[0] == layer)
+        if old_shapes != new_shapes:
+            rerouted = [name for name in touched if
+                        sorted(shape for shape in net_shapes(name, before, tech_widths, tech_vias) if shape[0] == layer)
+                        != sorted(shape for shape in net_shapes(name, after, tech_widths, tech_vias) if shape[0] == layer)]
+            stop(f"touched nets with other wires on {layer}, whose mask stays as released "
+                 f"({sum((old_shapes - new_shapes).values())} shapes gone, {sum((new_shapes - old_shapes).values())} new; "
+                 f"nets {' '.join(rerouted[:5])})")
 
     # UNCHANGED OUTSIDE THE LIST
     # Released fill is kept beside every other net, so each of them must keep
