@@ -106,13 +106,19 @@ fast-eco-scripts: fast-eco-layout fast-eco-metal-only fast-eco-equivalence fast-
 fast-eco-faults: fast-eco-metal-only-fault fast-eco-equivalence-fault fast-eco-bench-fault fast-eco-compare-fault
 
 # PICTURE
-# The changed nets (green) and the spares used over the released cells.
+# The changed nets' new routes (green) and the spares used over the released
+# cells. The wires that the changed nets keep on the frozen layers are left
+# out of the picture's copy of the DEF.
+FAST_ECO_PICTURE_DROP = Via3 Metal4 Via4 Metal5
+
 .PHONY: fast-eco-picture
 fast-eco-picture:
 	@test -s $(FAST_ECO_FINAL)/$(TOP).def || { echo "fast-eco-picture: no $(FAST_ECO_FINAL)/$(TOP).def"; exit 1; }
 	@awk 'NR > 1 && $$3 ~ /^spare_/ {print $$3}' $(FAST_ECO_DIR)/plan/spares.rpt > $(FAST_ECO_DIR)/plan/spares_used.txt
+	python3 flow/def_drop_layers.py --def $(FAST_ECO_FINAL)/$(TOP).def --nets $(FAST_ECO_DIR)/edit/touched.txt \
+	  --layers $(FAST_ECO_PICTURE_DROP) --out $(FAST_ECO_FINAL)/picture.def
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEF=$(MACRO_LEF) \
-	  PICTURE_DEF=$(FAST_ECO_FINAL)/$(TOP).def PICTURE_NETS=$(FAST_ECO_DIR)/edit/touched.txt \
+	  PICTURE_DEF=$(FAST_ECO_FINAL)/picture.def PICTURE_NETS=$(FAST_ECO_DIR)/edit/touched.txt \
 	  PICTURE_CELLS=$(FAST_ECO_DIR)/plan/spares_used.txt PICTURE=doc/images/change_fast_eco.png PICTURE_WIDTH=1000 \
 	  timeout 600 openroad -gui -threads 4 -no_splash -exit -log $(FAST_ECO_FINAL)/picture.log flow/change_picture.tcl
 	@test -s doc/images/change_fast_eco.png || { echo "fast-eco-picture: no picture written"; exit 1; }
