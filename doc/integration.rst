@@ -212,23 +212,23 @@ pins, the outline and the clock tree to the speed grade's final layout.
      - 1
    * - mean clk insertion delay, slow / typ / fast
      - 2.110 / 1.365 / 0.942 ns
-     - 2.108 / 1.363 / 0.940 ns
+     - 2.110 / 1.366 / 0.942 ns
    * - masks that differ
      - 
-     - Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+     - Metal2, Metal3, Via1, Via2
 
 Software that negates or conjugates output samples needs no guard against
 -8192 when ``CONFIG[4]`` reads 1. Every layer below Metal1, Metal1 itself,
-TopVia1 and TopMetal1 are exactly the speed grade's, the fill included;
-the eight masks above are new. The revision's hand-off folder
+Via3 to Metal5, TopVia1 and TopMetal1 are exactly the speed grade's, the
+fill included; the four masks above are new. The revision's hand-off folder
 (``build/handoff/fast_eco``) carries its own GDS, netlists, SPEFs and
 timing views. Its pins and pin order equal the speed grade's; its LEF
 differs only in the obstructions, which follow the new routes. The block
 carries its own fill, so the chip keeps fill out of the block's outline on
 every layer below TopMetal2, as for the other levels. With that fill the
-revision keeps 0.157 ns of setup (band 0's count event into its OUT_CLIPS
-clock gate) and 0.131 ns of hold in sign-off's scale, against 0.236 ns and
-0.131 ns for the speed grade (``runs/release_2_1.rst``).
+revision keeps 0.127 ns of setup (the read data's bit 4 into the bridge's
+read hold register) and 0.131 ns of hold in sign-off's scale, against
+0.236 ns and 0.131 ns for the speed grade (``runs/release_2_1.rst``).
 
 Scan
 ----

@@ -797,8 +797,9 @@ Metal-only revision of the speed grade
 The level ``dhulera_dpd_fast_eco`` is the speed grade with symmetric output
 saturation, built as a chip team builds a change once the base masks are
 made: on the speed grade's routed layout, in the spare gates and in metal
-alone. Every layer below Metal1 stays as released, and so do TopVia1,
-TopMetal1 and their fill. The other three levels are unchanged.
+alone. Every layer below Metal1 stays as released, and so do Via3 to
+Metal5, TopVia1, TopMetal1 and their fill. The other three levels are
+unchanged.
 
 Each output component saturates to -8191 to 8191, so no output sample takes
 -8192, which has no positive counterpart and overflows a later negation
@@ -827,7 +828,7 @@ are as in the speed grade.
      - 1
    * - layers that may differ
      - 
-     - Metal1 to Metal5 and Via1 to Via4, with the metal fill where the
+     - Metal1 to Metal3, Via1 and Via2, with the metal fill where the
        changed routes run
 
 No register is added, because the spare groups hold no flip-flop. The
@@ -876,17 +877,22 @@ The count event reaches the clock gate's enable, which is timed at the
 gate's clock, about 0.7 ns ahead of the leaf clocks, so it is the change's
 tightest path. The output bits and the read bit keep several nanoseconds.
 
-Only the nets whose pins change are routed, on Metal2 and Metal3. Every
-other net keeps its wires, the clock nets and the recurrence's keep-out
-nets above all. On Metal4 and Metal5 the new routes lay beside the clock
-trunks and moved the clock's insertion delay and the macro clock leads, so
-they are kept off those layers. A changed net loses its old wires, on
-whatever layer they lay, so Metal4, Metal5, Via3 and Via4 also change
-where such nets ran. No antenna diode can be added, so the route must
-leave no antenna violation by itself.
+Only the nets whose pins change are routed. Every other net keeps its
+wires, the clock nets and the recurrence's keep-out nets above all. A
+changed net keeps its released wires where it can: a net that only gains
+pins keeps them whole, and a two-pin net that a spare gate splits (the
+output bits' D nets and the clip flag's run to its clock gate) keeps its
+wires on Via3 to Metal5 for whichever of its two new nets runs the same
+way, less the short piece below Metal4 at the other end. The router adds
+the new branches on Metal2 and Metal3 alone, with blockages over Via3 to
+Metal5 outside the kept wires while it runs. On Metal4 and Metal5 new
+routes lay beside the clock trunks and moved the clock's insertion delay
+and the macro clock leads, and each layer left alone is a mask the chip
+keeps, so Via3, Metal4, Via4 and Metal5 stay as released. No antenna diode
+can be added, so the route must leave no antenna violation by itself.
 
 The released fill stays. The metal fill is made again only in the fill
-windows that the changed routes cross, on those layers, and the front-end
-fill must come out as released. A layer-by-layer XOR against the released
-speed grade's filled GDS, itself held to committed per-layer digests,
-must show no difference below Metal1 nor on TopVia1 and TopMetal1.
+windows that the changed routes cross, on Metal1 to Metal3, and the
+front-end fill must come out as released. A layer-by-layer XOR against the
+released speed grade's filled GDS, itself held to committed per-layer
+digests, must show no difference outside Metal1 to Metal3, Via1 and Via2.

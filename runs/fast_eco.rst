@@ -6,8 +6,9 @@ symmetrically and sets ``CONFIG[4]``, on the speed grade's spare gates and in
 metal alone (specification, "Metal-only revision of the speed grade"). It
 starts from the speed grade's routed layout as the released scripts rebuild
 it (final DEF content hash 1f4c55825e1f). The figures below come from the
-working build of commit b0c0bd0 unless another run is named; the closing
-run of release 2.1 is recorded in ``runs/release_2_1.rst``.
+working build of commit 41a26ab (final DEF content hash 226857726a50)
+unless another run is named; the closing run of release 2.1 is recorded in
+``runs/release_2_1.rst``.
 
 Function
 --------
@@ -121,18 +122,41 @@ the paths (slow corner, router's extraction):
      - the inverter drove bit 13's D 600 um to the event group unbuffered
    * - event from a buffered copy of ``y_valid`` that the layout holds
      - 0.819 / 1.314 ns
-     - this layout
+     - the changed nets lost their released wires, so Metal4, Metal5,
+       Via3 and Via4 changed by the removed wires alone: eight masks
+   * - the same, the changed nets keeping their released wires
+     - 1.044 / 1.392 ns
+     - this layout: four masks; band 0's clip flag keeps its 1.26 mm run
+       on Metal5
 
 Routes and masks
 ----------------
 
-Only the 213 nets whose pins changed were routed, on Metal2 and Metal3,
-with every other net held as special wiring; 0 DRC markers and 0 antenna
-violations in the route session, no diode added. The metal-only check
-(``make fast-eco-metal-only``) finds all 139,214 components in their
-released master and place, 277 pins rewired, all on spares, their tie
-cells and the seven receiving pins, and every other net's wiring equal to
-the released DEF's.
+Only the 213 nets whose pins changed were routed, with every other net
+held as special wiring; 0 DRC markers on the changed nets and 0 antenna
+violations in the route session, no diode added. The changed nets start
+from the released wires that they can keep (``flow/spare_keep.py``,
+``build/fast_eco/edit/keep.rpt``):
+
+- the 72 nets that only gain pins (the ``y`` bits, ``y_valid``'s copy and
+  the other compare inputs) keep their released wires whole;
+- five two-pin nets that a spare splits keep their wires on Via3 to
+  Metal5 for whichever of the two new nets leaves less to route: band 0's
+  clip flag stays on its 1.26 mm Metal5 run from ``rebuffer1043`` to the
+  spare beside the clock gate, and the output bits' D nets keep their
+  Metal5 runs, less the short piece below Metal4 at the far end;
+- the 51 tie nets and the two clip or read nets without wires above Metal3
+  are routed again from their pins.
+
+The router draws new wires on Metal2 and Metal3 alone. While it runs,
+1,527 blockages cover Via3 to Metal5 everywhere outside the kept wires,
+grown by each layer's widest spacing; they are removed before the DEF is
+written. The route session counts apart the 208,866 markers that name only
+held nets, which are fixed wires against those temporary blockages. The
+metal-only check (``make fast-eco-metal-only``) finds all 139,214
+components in their released master and place, 277 pins rewired, all on
+spares, their tie cells and the seven receiving pins, and every other
+net's wiring equal to the released DEF's.
 
 .. list-table:: Wire and vias of the changed nets
    :header-rows: 1
@@ -142,29 +166,25 @@ the released DEF's.
      - changed
    * - Metal2
      - 1,742 um
-     - 15,723 um
+     - 13,027 um
    * - Metal3
      - 4,754 um
-     - 28,762 um
+     - 25,922 um
    * - Metal4, Metal5
      - 2,480 um, 3,072 um
-     - 0, 0
+     - 2,480 um, 3,072 um, the same shapes
    * - Via1, Via2
      - 665, 534
-     - 747, 1,384
+     - 747, 1,240
    * - Via3, Via4
      - 93, 42
-     - 0, 0
-
-The changed nets lose their released wires on whatever layer they lay,
-so Metal4, Metal5, Via3 and Via4 change as well, by the removed wires
-alone (38 nets, most of it the clip flag net of band 0, 1.26 mm on
-Metal5). Keeping those wires and routing only new branches was not tried.
+     - 93, 42, the same
 
 The fill (``make fill-fast-eco``) keeps the released fill and refills 10 um
-windows that a changed net's wires cross, on that layer: 252 / 1,487 /
-2,319 / 216 / 317 windows on Metal1 to Metal5 and none on TopMetal1. The
-front-end fill equals the released one shape for shape.
+windows that a changed net's wires cross, on Metal1 to Metal3 only: 249 /
+1,114 / 2,128 windows. Metal4, Metal5 and TopMetal1 keep their released
+fill whole, and the front-end fill equals the released one shape for
+shape.
 
 .. list-table:: Mask XOR against the released speed grade, filled GDS
    :header-rows: 1
@@ -173,29 +193,26 @@ front-end fill equals the released one shape for shape.
      - drawn, XOR area
      - fill, XOR area
    * - Metal2
-     - 3,105 um2
-     - 17,306 um2
+     - 2,438 um2
+     - 10,174 um2
    * - Metal3
-     - 6,213 um2
-     - 21,403 um2
-   * - Metal4
-     - 500 um2
-     - 2,247 um2
-   * - Metal5
-     - 616 um2
-     - 3,141 um2
-   * - Via1, Via2, Via3, Via4
-     - 7.9, 57.5, 3.4, 1.5 um2
+     - 4,546 um2
+     - 14,066 um2
+   * - Via1, Via2
+     - 5.8, 39.8 um2
      - 
-   * - every other layer (30 of 42), TopVia1 and TopMetal1 included
+   * - every other layer (36 of 42), Metal1, Via3 to Metal5, TopVia1 and
+       TopMetal1 included
      - 0
      - 0
 
-Eight masks change: Metal2 to Metal5 and Via1 to Via4. The released GDS
-was rebuilt in the same build and matched the committed per-layer digests
-on 42 of 42 layers; release 2.0's closing build was no longer at hand, so
-the digests come from this rebuild of the released scripts (final DEF
-1f4c55825e1f).
+Four masks change: Metal2, Metal3, Via1 and Via2. The XOR now allows only
+Metal1 to Metal3, Via1 and Via2 to differ, and its fault copy moves a
+Metal4 wire besides an Activ square and a TopMetal1 strap. The released
+GDS was rebuilt in the same build and matched the committed per-layer
+digests on 42 of 42 layers; release 2.0's closing build was no longer at
+hand, so the digests come from a rebuild of the released scripts (final
+DEF 1f4c55825e1f).
 
 Timing of the changed paths
 ---------------------------
@@ -210,44 +227,51 @@ fast-eco-paths``), released speed grade and this level:
      - setup, slow, released / changed
      - hold, fast, released / changed
    * - ``out_i[0]`` D, band 0 / band 1
-     - 4.550 / 3.134, 4.648 / 2.721 ns
-     - 0.235 / 0.554, 0.244 / 0.602 ns
+     - 4.550 / 3.182, 4.648 / 2.747 ns
+     - 0.235 / 0.552, 0.244 / 0.605 ns
    * - ``out_q[0]`` D, band 0 / band 1
-     - 4.434 / 3.065, 3.836 / 2.035 ns
-     - 0.268 / 0.388, 0.282 / 0.587 ns
+     - 4.434 / 3.157, 3.836 / 1.989 ns
+     - 0.268 / 0.404, 0.282 / 0.595 ns
    * - count event into the OUT_CLIPS clock gate, band 0 / band 1
-     - 3.274 / 0.819, 3.236 / 1.314 ns
-     - 0.860 / 0.952, 0.827 / 0.962 ns
+     - 3.274 / 1.044, 3.236 / 1.392 ns
+     - 0.860 / 0.922, 0.827 / 0.952 ns
    * - read hold bit 4 D
-     - 1.855 / 0.709 ns
-     - 0.336 / 0.633 ns
+     - 1.855 / 0.658 ns
+     - 0.336 / 0.643 ns
 
 The count event is timed at the clock gate, whose clock arrives about
 0.7 ns ahead of the leaves. Band 0's event runs 1.85 mm west through three
-repeaters. The read bit's worst path is the released read path through the
-new mux. The block's worst setup (0.239 ns, multipliers) and the
+repeaters and then on the clip flag's kept Metal5 run. The read bit's worst
+path is the released read path through the new mux: the released nand3
+``u_bridge._0740_`` drives about 390 um of new Metal2 and Metal3 to the
+mux in group 24 at a slew of 1.1 ns. The block's worst setup (0.239 ns, multipliers) and the
 recurrence (0.551 ns) equal the released speed grade's.
 
 Checks
 ------
 
-On the working build: sign-off's equiv, frozen (7 of 7, 90 changes all
-under the named exceptions), electrical, slack and gatesim passed; the
-level's own scripts (metal-only, equivalence EQUIVALENT, scan shift through
-all eight chains, four-state, clock wires 1,293 of 1,293 equal, frozen
-grid, recurrence 0.723 ns at placement estimate, insertion within 0.070 ns
-of the released base's, bench 12 of 12) passed, and each fault target
-failed as it must.
+On the working build of commit 41a26ab: ``signoff run`` on the level
+ended SIGNOFF PASS with 31 checks, lock and record included (frozen 7 of
+7, 90 changes all under the named exceptions; 16 minutes); the level's own
+scripts (``make signoff-fast-eco-scripts``: metal-only, equivalence
+EQUIVALENT, scan shift through all eight chains, four-state, clock wires
+1,293 of 1,293 equal, frozen grid, recurrence 0.723 ns at placement
+estimate, insertion within 0.072 ns of the released base's, bench 12 of
+12, digest check 42 of 42, mask XOR, fill repeat) passed. The timing with
+fill in sign-off's scale: setup 0.127 ns (the read bit, 0.623 ns without
+the fill in the same session: its 390 um new net from a released nand3
+switches at a slew of 1.1 ns and feels the fill beside it), hold 0.131 ns,
+recurrence 0.685 ns, recovery 1.280 ns; every figure of the table is at
+least 0.
 
-The closing run of release 2.1 rebuilt the same final DEF (content hash
-cf2772ddd455) and ended SIGNOFF PASS on the level. Its timing with fill in
-sign-off's scale: setup 0.157 ns (band 0's count event; the fill costs
-0.265 ns on that path), the read bit 0.201 ns, hold 0.131 ns, recurrence
-0.684 ns, recovery 1.278 ns. The count event's Q half takes its sign mux
-from group 29, 566 um from its compare, because group 31's mux went to the
-output bit once ``spare_30_6`` was excluded; placing the output mux after
-the compare would keep it home, and was not tried.
+The register skew is 0.117 / 0.089 / 0.075 ns (slow / typ / fast) and the
+mean clk insertion 2.110 / 1.366 / 0.942 ns, the speed grade's within
+1 ps: the clock trunks' neighbours on Metal4 and Metal5 are as released.
 
-Not looked at: keeping the changed nets' released wires and routing only
-new branches, which would leave Metal4, Metal5, Via3 and Via4 unchanged;
-floating fill; crosstalk on the new Metal2 and Metal3 routes.
+The count event's Q half takes its sign mux from group 29, 566 um from
+its compare, because group 31's mux went to the output bit once
+``spare_30_6`` was excluded; placing the output mux after the compare
+would keep it home, and was not tried.
+
+Not looked at: floating fill; crosstalk on the new Metal2 and Metal3
+routes.
