@@ -251,9 +251,19 @@ reasoning.
      - 703,641
      - speed_grade
    * - metal-only revision of the speed grade on its spares, changed nets
-       routed alone on Metal2 and Metal3, window fill
+       routed whole on Metal2 and Metal3, window fill (eight masks)
      - GDS, whole sign-off, timing with fill
      - 0.239; 0.422 (sign-off), 0.157 with fill
+     - 0
+     - 0.122; 0.136 (sign-off), 0.131 with fill
+     - 
+     - 0
+     - 703,641
+     - fast_eco
+   * - the same, the changed nets keeping their released wires on Via3 to
+       Metal5, window fill on Metal1 to Metal3 (four masks)
+     - GDS, whole sign-off, timing with fill
+     - 0.239; 0.422 (sign-off), 0.127 with fill
      - 0
      - 0.122; 0.136 (sign-off), 0.131 with fill
      - 
