@@ -24,8 +24,8 @@ FILL_RELEASED_FILES   = metal_shapes.txt fill_shapes.txt keepout_nets.txt keepou
 .PHONY: fill-fast-eco fill-windows-test fill-windows-fault fill-windows-inputs
 fill-windows-inputs:
 
-# Arguments: the level's folder, its layout without suffix and its list of
-# touched nets.
+# Arguments: the level's folder, its layout without suffix, its list of
+# touched nets and the layers whose fill it may make again.
 define fill_windows_level
 # STAMP
 # The released fill is read where it lies and held to this stamp, and it is
@@ -35,7 +35,7 @@ $(1)/inputs.sha256: fill-windows-inputs
 	@test -f $(FILL_RELEASED)/fill.rpt || { echo "fill windows: the released fill in $(FILL_RELEASED) is not finished"; exit 1; }
 	@for file in $(2).def $(2).gds $(3); do test -s $$$$file || { echo "fill windows: no $$$$file"; exit 1; }; done
 	@{ $$(FILL_TOOL_VERSION); klayout -v; $$(PYTHON) -c 'import klayout; print("klayout module", klayout.__version__)'; \
-	   $$(foreach name,$$(FILL_SETTINGS) FILL_WINDOW FILL_WINDOW_LAYERS,echo '$$(name)=$$($$(name))';) \
+	   $$(foreach name,$$(FILL_SETTINGS) FILL_WINDOW,echo '$$(name)=$$($$(name))';) echo 'change layers=$(4)'; \
 	   sha256sum $$(FILL_WINDOWS_SCRIPTS) $$(FILL_KIT) $(2).def $(2).gds $(3) \
 	     $$(addprefix $(FILL_RELEASED)/,$$(FILL_RELEASED_FILES)); \
 	 } > $$@.new
@@ -62,7 +62,7 @@ $(1)/grounded.def: $(1)/fresh/grounded.def
 	$$(PYTHON) flow/fill_windows.py --released $(FILL_RELEASED) --top $(TOP) --def $(1)/layout/$(TOP).def \
 	  --touched $(1)/layout/touched.txt --window $$(FILL_WINDOW) --fresh $(1)/fresh \
 	  --keepout-nets $(1)/keepout_nets.txt --rules $(1)/layout/fill_rules.json --tech-lef $$(TECH_LEF) \
-	  --layers $$(FILL_LAYERS) --change-layers $$(FILL_WINDOW_LAYERS) --keepout $$(FILL_KEEPOUT) \
+	  --layers $$(FILL_LAYERS) --change-layers $(4) --keepout $$(FILL_KEEPOUT) \
 	  --adjacent $$(FILL_KEEPOUT_ADJACENT) --out $(1) \
 	  > $(1)/windows.log 2>&1 || { cat $(1)/windows.log; exit 1; }; \
 	test -s $$@ || { echo "fill windows: no grounded DEF in $(1)"; exit 1; }; \
@@ -138,7 +138,7 @@ $(1)/fill.rpt: $(1)/checks.rpt $(1)/density.rpt
 	 } > $$@.new || exit 1
 	@mv $$@.new $$@ && cat $$@ $(1)/runtime.txt
 endef
-$(eval $(call fill_windows_level,$(FILL_ROOT)/fast_eco,$(FILL_FROM_fast_eco),$(FILL_TOUCHED_fast_eco)))
+$(eval $(call fill_windows_level,$(FILL_ROOT)/fast_eco,$(FILL_FROM_fast_eco),$(FILL_TOUCHED_fast_eco),$(FILL_WINDOW_LAYERS)))
 
 fill-fast-eco: $(FILL_ROOT)/fast_eco/fill.rpt
 
@@ -146,14 +146,16 @@ fill-fast-eco: $(FILL_ROOT)/fast_eco/fill.rpt
 # A few dozen nets around one spare group and a few keep-out nets stand for
 # the change. In the first case the released DEF is taken as it is, so the
 # window fill must equal the release's wherever the fresh fill does. In the
-# second these nets lose their wires, so the windows are really refilled.
+# second these nets lose their wires on every layer, so the windows are
+# really refilled, on every metal layer below TopMetal1.
 FILL_WINDOWS_TEST_AREA    = 2000 700 2300 1000
 FILL_WINDOWS_TEST_EVERY   = 25
 FILL_WINDOWS_TEST_KEEPOUT = 4
 FILL_WINDOWS_STRIPPED     = $(FILL_WINDOWS_TEST)/stripped_layout/$(TOP)
+FILL_WINDOWS_TEST_LAYERS  = Metal1 Metal2 Metal3 Metal4 Metal5
 
-$(eval $(call fill_windows_level,$(FILL_WINDOWS_TEST)/same,$(FILL_RELEASED)/layout/$(TOP),$(FILL_WINDOWS_TEST)/touched.txt))
-$(eval $(call fill_windows_level,$(FILL_WINDOWS_TEST)/stripped,$(FILL_WINDOWS_STRIPPED),$(FILL_WINDOWS_TEST)/touched.txt))
+$(eval $(call fill_windows_level,$(FILL_WINDOWS_TEST)/same,$(FILL_RELEASED)/layout/$(TOP),$(FILL_WINDOWS_TEST)/touched.txt,$(FILL_WINDOWS_TEST_LAYERS)))
+$(eval $(call fill_windows_level,$(FILL_WINDOWS_TEST)/stripped,$(FILL_WINDOWS_STRIPPED),$(FILL_WINDOWS_TEST)/touched.txt,$(FILL_WINDOWS_TEST_LAYERS)))
 
 $(FILL_WINDOWS_TEST)/same/inputs.sha256: $(FILL_WINDOWS_TEST)/touched.txt
 $(FILL_WINDOWS_TEST)/stripped/inputs.sha256: $(FILL_WINDOWS_STRIPPED).gds
@@ -273,13 +275,13 @@ open(sys.argv[3], "w").writelines(lines)' $(FILL_WINDOWS_SAME)/windows.txt $(FIL
 	  $(FILL_WINDOWS_FAULT)/fresh/
 	@for fault in unknown moved overlap frozen; do \
 	  touched=$(FILL_WINDOWS_SAME)/layout/touched.txt; layout=$(FILL_WINDOWS_SAME)/layout/$(TOP).def; fresh=$(FILL_WINDOWS_SAME)/fresh; \
-	  layers='$(FILL_WINDOW_LAYERS)'; \
+	  layers='$(FILL_WINDOWS_TEST_LAYERS)'; \
 	  case $$fault in \
 	    unknown) touched=$(FILL_WINDOWS_FAULT)/unknown.txt; expect='touched nets in neither DEF (1): no_such_net' ;; \
 	    moved) layout=$(FILL_WINDOWS_FAULT)/moved.def; expect="with other wires (1): $$(cat $(FILL_WINDOWS_FAULT)/moved.txt)" ;; \
 	    overlap) fresh=$(FILL_WINDOWS_FAULT)/fresh; expect='are closer than' ;; \
 	    frozen) layout=$(FILL_WINDOWS_STRIPPED).def; fresh=$(FILL_WINDOWS_TEST)/stripped/fresh; \
-	      layers='$(filter-out Metal2,$(FILL_WINDOW_LAYERS))'; expect='touched nets with other wires on Metal2' ;; \
+	      layers='$(filter-out Metal2,$(FILL_WINDOWS_TEST_LAYERS))'; expect='touched nets with other wires on Metal2' ;; \
 	  esac; \
 	  status=0; \
 	  $(PYTHON) flow/fill_windows.py $(FILL_WINDOWS_ARGS) --change-layers $$layers --def $$layout --touched $$touched \
