@@ -59,11 +59,11 @@ dhulera_dpd_fast_eco,core_area_um2,2.88043e+06
 dhulera_dpd_fast_eco,die_area_um2,2.99165e+06
 dhulera_dpd_fast_eco,excepted_endpoints,572
 dhulera_dpd_fast_eco,exceptions,10
-dhulera_dpd_fast_eco,hold_slack_ns,0.135669
+dhulera_dpd_fast_eco,hold_slack_ns,0.135565
 dhulera_dpd_fast_eco,max_delays_ns,6.25
 dhulera_dpd_fast_eco,period_ns,6.25
-dhulera_dpd_fast_eco,power_mw,125.422
-dhulera_dpd_fast_eco,setup_slack_ns,0.422155
+dhulera_dpd_fast_eco,power_mw,125.424
+dhulera_dpd_fast_eco,setup_slack_ns,0.422291
 dhulera_dpd_fast_eco,synth_cells,39508
 dhulera_dpd_fast_eco,timed_endpoints,22904
-dhulera_dpd_fast_eco,wire_length_um,2.90237e+06
+dhulera_dpd_fast_eco,wire_length_um,2.90239e+06
