@@ -540,12 +540,15 @@ of the metal-only revision (``runs/fast_eco.rst``).
        term fails it, and the level's four-state run passes
    * - M2
      - closed for the level: 213 changed nets routed alone, every other
-       net's wiring equal to the release's; fill refilled in 10 um windows
-       only; the XOR against the rebuilt release shows no frozen layer
-       changed, and the rebuilt release matches its committed digests. The
-       base's 0.1-point density move of release 1.1 is not reproduced: the
-       fill repeats shape for shape in 57 runs, and that run's inputs were
-       not kept
+       net's wiring equal to the release's, and the changed nets keep
+       their released wires on Via3 to Metal5; fill refilled in 10 um
+       windows on Metal1 to Metal3 only; the XOR against the rebuilt
+       release shows only Metal2, Metal3, Via1 and Via2 changed, and the
+       rebuilt release matches its committed digests. The base's 0.1-point
+       density move of release 1.1 is not reproduced, and not by its own
+       commit either: b8b783b rebuilt today gives release 2.0's fill
+       shape for shape, so the cause lies outside the project's files;
+       that run's inputs were not kept
    * - M3
      - closed: the frozen check keeps the netlist with the spares and the
        seven receiving cells as its only exceptions, and the metal-only

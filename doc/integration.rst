@@ -223,7 +223,8 @@ Via3 to Metal5, TopVia1 and TopMetal1 are exactly the speed grade's, the
 fill included; the four masks above are new. The revision's hand-off folder
 (``build/handoff/fast_eco``) carries its own GDS, netlists, SPEFs and
 timing views. Its pins and pin order equal the speed grade's; its LEF
-differs only in the obstructions, which follow the new routes. The block
+differs only in the obstructions on Metal2 and Metal3, which follow the
+new routes. The block
 carries its own fill, so the chip keeps fill out of the block's outline on
 every layer below TopMetal2, as for the other levels. With that fill the
 revision keeps 0.127 ns of setup (the read data's bit 4 into the bridge's

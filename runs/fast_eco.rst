@@ -88,8 +88,8 @@ event's repeaters). One spare, ``spare_30_6`` (mux2), has its output pin
 under a held wire; the router names it and the stage plans again without
 it.
 
-Three layouts were read before this one, each fix for a cause read from
-the paths (slow corner, router's extraction):
+The layouts read before this one, each a fix for a cause read from the
+paths (slow corner, router's extraction) or from the masks:
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +272,10 @@ The count event's Q half takes its sign mux from group 29, 566 um from
 its compare, because group 31's mux went to the output bit once
 ``spare_30_6`` was excluded; placing the output mux after the compare
 would keep it home, and was not tried.
+
+The closing run of release 2.1, on a clean checkout of 41a26ab, rebuilt
+the same final DEF (226857726a50) and ended SIGNOFF PASS on the level with
+the same figures (``runs/release_2_1.rst``).
 
 Not looked at: floating fill; crosstalk on the new Metal2 and Metal3
 routes.

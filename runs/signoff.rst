@@ -314,3 +314,12 @@ are recorded in ``runs/release_2_0.rst``. The three levels passed: 28, 29
 and 29 checks in the closing run, 30, 31 and 31 in the
 release runs. The base and the second revision kept the final DEFs and
 the recorded figures of release 1.1.
+
+Release 2.1
+-----------
+
+The closing run, release runs and hand-off of release 2.1 (commit 41a26ab)
+are recorded in ``runs/release_2_1.rst``. The four levels passed: 28, 29,
+29 and 29 checks in the closing run, 30, 31, 31 and 31 in the release
+runs. The first three kept the final DEFs and the recorded figures of
+release 2.0; the metal-only revision's final DEF is 226857726a50.
