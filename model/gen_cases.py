@@ -576,9 +576,54 @@ def case_reset_phase(case):
                 for copy in (0, 1):
                     case.write(ADDR_TABLE_ADDR, table_addr(band, offset >> 4, bin_, copy))
                     case.read(ADDR_TABLE_DATA)
+
+    # ONE-EDGE RESET WITH THE BUS IDLE, THEN ONE TRANSFER
+    # The transfer is set up at one of the first six pclk edges after rst_n
+    # returns high, and Pb, the first pclk edge after the clk domain enters
+    # reset, is moved across the reset in eight steps of 2.5 ns.
+    for phase in range(8):
+        for offset in range(6):
+            case.settle()
+            edge = short_reset_edge(harness, 625 + 2500 * phase)
+            harness.rst_low.add(edge)
+            released = harness.clk_time(edge) + harness.half
+            setup = next(m for m in range(harness.pclk_edge, harness.pclk_edge + 100)
+                         if harness.pclk_time(m) > released) + offset
+            harness.run_until_pclk(setup)
+            value = 8 * phase + offset
+            if offset % 3 == 0:
+                harness.submit(True, ADDR_CTRL, 0x11 if value & 1 else 0x10, error=None)
+                harness.wait()
+                case.settle()
+                case.read(ADDR_CTRL)
+            elif offset % 3 == 1:
+                harness.submit(True, band_base(phase & 1) + OFFSET_STEP, steps(value & 15, 5, 3), error=None)
+                harness.wait()
+                case.settle()
+                case.read(band_base(phase & 1) + OFFSET_STEP)
+            else:
+                harness.submit(True, ADDR_TABLE_DATA, pack_gain((0x3000 + value, -value)), error=None)
+                harness.wait()
+                case.settle()
+                case.read(ADDR_TABLE_ADDR)
+                case.write(ADDR_TABLE_ADDR, table_addr(0, 0, 0))
+                case.read(ADDR_TABLE_DATA)
     assert not dut.rst_active
     case.run(100)
     return case.finish()
+
+
+def short_reset_edge(harness, lead_ps):
+    """The next clk edge at which a one-edge rst_n pulse puts Pb lead_ps after the reset starts."""
+    best = None
+    for edge in range(harness.clk_edge + 4, harness.clk_edge + 80):
+        start = harness.clk_time(edge + 1)
+        period = harness.pclk_time(1) - harness.pclk_time(0)
+        first = harness.pclk_time((start - harness.pclk_time(0)) // period + 1)
+        miss = abs(first - start - lead_ps)
+        if best is None or miss < best[0]:
+            best = (miss, edge)
+    return best[1]
 
 
 def case_settings(case):
@@ -745,6 +790,20 @@ def case_bypass_learn(case):
     return case.finish()
 
 
+def case_reset_start(case):
+    """A one-edge clk reset at power-up, then learning traffic with clipped errors."""
+    harness = case.harness
+    delay = 11
+    case.start(clk_reset=1)
+    learning_setup(case, delay, 141)
+    case.ctrl(0x77)
+    case.run(1500)
+    harness.observers = [Mirror(harness, band, delay, error=random_error(900), seed=145 + band)
+                         for band in (0, 1)]
+    case.run(600)
+    return case.finish()
+
+
 CASES = {
     "workload": case_workload,
     "forward": case_forward,
@@ -752,6 +811,7 @@ CASES = {
     "reset_clk": case_reset_clk,
     "reset_apb": case_reset_apb,
     "reset_phase": case_reset_phase,
+    "reset_start": case_reset_start,
     "settings": case_settings,
     "saturation": case_saturation,
     "gaps": case_gaps,
