@@ -26,3 +26,21 @@ max = 300
 [[goal]]
 figure = "cells_moved"
 max = 467
+
+# FAULTS
+# The level's bench runs on its source copy, so the copy is made again
+# from the patched rtl/ before the bench runs.
+[[fault]]
+patch = "tests/faults/bridge_early_release.patch"
+build = "make eco-src"
+fails = "bench"
+
+# No port timing brings the acknowledge and the flag to the wait state at
+# one pclk edge, so the bridge proof, with both synchronizers free, stands
+# in for a bench case.
+[[fault]]
+name = "bridge_ack_priority"
+patch = "tests/faults/bridge_ack_priority.patch"
+build = "make eco-src"
+command = "make eco-bridge-proof"
+says = "bridge-proof: the reset flag does not end the transfer with PSLVERR"

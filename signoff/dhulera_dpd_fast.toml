@@ -81,3 +81,21 @@ reason = "read data and error are held in the clk domain before the acknowledge 
 scheme = "qualified"
 from = ["u_bridge.hold_addr", "u_bridge.hold_wdata", "u_bridge.hold_write"]
 reason = "the transfer is held in the pclk domain before the request rises and is taken only when the synchronized request is seen"
+
+# FAULTS
+# The level's bench runs on its source copy, so the copy is made again
+# from the patched rtl/ before the bench runs.
+[[fault]]
+patch = "tests/faults/bridge_early_release.patch"
+build = "make fast-src"
+fails = "bench"
+
+# No port timing brings the acknowledge and the flag to the wait state at
+# one pclk edge, so the bridge proof, with both synchronizers free, stands
+# in for a bench case.
+[[fault]]
+name = "bridge_ack_priority"
+patch = "tests/faults/bridge_ack_priority.patch"
+build = "make fast-src"
+command = "make fast-bridge-proof"
+says = "bridge-proof: the reset flag does not end the transfer with PSLVERR"
