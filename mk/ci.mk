@@ -9,7 +9,8 @@ CI_OUT := $(BUILD)/ci
 # views, once on the real folder and once on a broken copy.
 # The speed grade goes through placement, its floorplan check and the early
 # sign-off on its placed design.
-CI_STEPS := ci-function ci-eco-function ci-fast-function ci-fast-eco-function unit flow-place check-floorplan check-floorplan-fault check-supplies \
+CI_STEPS := ci-function ci-eco-function ci-fast-function ci-fast-eco-function refusal-window refusal-window-fault \
+            bridge-proof bridge-proof-fault survivors survivors-fault unit flow-place check-floorplan check-floorplan-fault check-supplies \
             equivalence early checks checks-placed fast-place fast-check-floorplan fast-early \
             ci-fill handoff-released check-handoff-fault
 
@@ -17,16 +18,16 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants,faults -j 8 --out $(CI_OUT)/function
 
 ci-eco-function: eco-src
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/eco_function
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants,faults -j 8 --out $(CI_OUT)/eco_function
 
 ci-fast-function: fast-src
-	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/fast_function
+	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants,faults -j 8 --out $(CI_OUT)/fast_function
 
 ci-fast-eco-function: fast-eco-src
-	signoff run signoff/$(TOP)_fast_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/fast_eco_function
+	signoff run signoff/$(TOP)_fast_eco.toml --only lock,design,bench,coverage,mutants,faults -j 8 --out $(CI_OUT)/fast_eco_function
 
 check-supplies: $(BUILD)/flow/place/$(TOP).odb
 	python3 scripts/check_supplies.py --def $(BUILD)/flow/place/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)

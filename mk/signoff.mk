@@ -25,14 +25,15 @@ signoff: flow-final eco-src leakage-layout leakage-gds leakage-synth fast-final 
 	$(MAKE) --no-print-directory fill-timing-fast-eco-check FILL_TIMING_SIGNOFF_fast_eco=$(SIGNOFF_FAST_ECO_OUT) || status=1; \
 	exit $$status
 
-signoff-scripts: check-floorplan check-supplies checks checks-placed clock-report
+signoff-scripts: check-floorplan check-supplies checks checks-placed clock-report bridge-proof refusal-window
 
 signoff-eco-scripts: leakage-equivalence leakage-clock-report leakage-clock-wires leakage-frozen-grid leakage-recurrence \
-                     leakage-scan-shift
+                     leakage-scan-shift eco-bridge-proof
 
-signoff-fast-scripts: fast-scripts
+signoff-fast-scripts: fast-scripts fast-bridge-proof
 
-signoff-fast-eco-scripts: fast-eco-scripts fast-digests-check fast-eco-xor fill-repeat
+signoff-fast-eco-scripts: fast-eco-scripts fast-digests-check fast-eco-xor fill-repeat fast-eco-bridge-proof \
+                          survivors
 
 # The power feeds follow the TopMetal1 straps of the routed layout. Run this
 # after a change of outline or grid, and commit the result.
