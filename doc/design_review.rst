@@ -448,6 +448,78 @@ gates with the base layers as released.
        its spare, group and distance.
      - the level's spare report
 
+Review of the bridge reset cases
+--------------------------------
+
+These findings concern the plan for release 2.2, which adds bench cases,
+a proof and faults for the APB bridge's handling of a clk-domain reset and
+changes no layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - At 6.25 ns, ``rst_n`` low at clk edge 32 puts the clk domain in
+       reset from 209.375 to 215.625 ns. A CTRL write of 0x11 captured at
+       pclk edge 10 (210 ns) raises its request at edge 11, before the
+       synchronized flag is set. The clk side leaves reset, sees the
+       request fall and rise, and performs the write at clk edge 39, while
+       the APB side ends the transfer with PSLVERR at edge 12. CTRL reads
+       back 0x11. The same holds at 7.2727 ns and at every phase. The
+       interface specification said that such a write has no lasting
+       effect, and the bench passed because the model agrees with the RTL.
+       Software that retries on PSLVERR writes twice, and a retried
+       TABLE_DATA write lands in the next bin.
+     - high
+     - The interface specification states the outcome with its capture
+       edges, every transfer of the new case is read back, and the
+       integration notes list the behaviour as an erratum of every
+       released level.
+     - the short-reset part of the reset_phase case at both periods, and
+       the refusal-window check of the model
+   * - B2
+     - At 6.25 ns, ``rst_n`` low at clk edge 42 (reset from 271.875 to
+       278.125 ns, Pb at 290 ns): the design refuses the transfers captured
+       at 310, 330 and 350 ns and its synchronized flag clears at 370 ns,
+       4.6 pclk cycles after the reset ends. A flag released at the first
+       pclk edge after the reset refuses only the transfer at 310 ns. Both
+       meet the row "PSLVERR while the synchronized reset flag is still set
+       (up to four pclk cycles after the clk domain leaves reset)", and the
+       design exceeds the four cycles.
+     - medium
+     - The interface specification gives the refused and performed capture
+       edges counted from Pb and drops the four-cycle figure.
+     - the short-reset part of the reset_phase case, whose transfer at
+       Pb + 3 tells the design from the early release at every phase, and
+       the early-release fault of every level
+   * - B3
+     - The reset clears the acknowledge when it sets the flag. A new
+       acknowledge rises five clk periods after the reset at the earliest,
+       while the flag ends any waiting transfer at Pb + 2 with the
+       synchronized acknowledge still low, and an acknowledge raised before
+       the reset is seen one edge ahead of the flag. No port timing brings
+       both to the wait state at one edge, so a fault that gives the
+       acknowledge priority cannot fail the bench.
+     - medium
+     - A property proof of the bridge's APB side with both synchronizer
+       outputs free checks the row, and its fault entry runs the proof.
+     - the bridge proof of every level and its fault entry
+   * - B4
+     - The second revision, the speed grade and the metal-only revision
+       run their benches on source copies that make builds through their
+       patches. A fault entry with a patch alone changes ``rtl/`` in
+       sign-off's copy, so those benches would run the unpatched bridge.
+     - medium
+     - Their fault entries set ``build`` to ``make eco-src``, ``make
+       fast-src`` and ``make fast-eco-src``.
+     - the faults check of each level
+
 State
 -----
 

@@ -219,21 +219,13 @@ Where requests meet
      - Allowed; port B reads while port A serves the actuator.
    * - An access to an unlisted address
      - PSLVERR, no effect.
-   * - An APB transfer while the clk domain is in reset, or whose request
-       or acknowledge is in flight when the clk domain enters reset
-     - Ends with PSLVERR at the third pclk edge after the reset flag is set,
-       unless its acknowledge was synchronized before the flag, in which
-       case it ends with OKAY. It never hangs. A TABLE_DATA write that
-       overlaps the reset may have landed, in both copies or in neither,
-       whichever way it ends. Any other write that overlaps it has no
-       lasting effect, since the reset restores the registers.
+   * - An APB transfer that meets a clk-domain reset
+     - Ends as the capture edge gives in "Transfers around a clk-domain
+       reset" below. It never hangs, and it is performed at most once.
    * - A transfer whose acknowledge and reset flag are seen at the same
        pclk edge
-     - The reset flag wins: PSLVERR.
-   * - An APB transfer in the first cycles after the clk-domain reset ends
-     - PSLVERR while the synchronized reset flag is still set (up to four
-       pclk cycles after the clk domain leaves reset); performed normally
-       after that, exactly once.
+     - The reset flag wins: PSLVERR. No bench case reaches this row (see
+       below); a property proof of the bridge holds it.
    * - ``presetn`` during a transfer
      - The APB side forgets the transfer. If the request had reached the
        clk side, the access is performed there once; otherwise not at all.
@@ -284,3 +276,57 @@ Where requests meet
    * - Input valid low while observations continue
      - Observations aligned with the gap make no update; tap 1 trains with
        a zero regressor on the sample after a gap.
+
+Transfers around a clk-domain reset
+-----------------------------------
+
+While the clk domain is in reset, the bridge's reset flag is set
+asynchronously on the APB side and holds itself across pclk edges until its
+own two-flop synchronizer has seen it. We count pclk edges from Pb, the first
+pclk edge after the clk domain enters reset, and Pe, the first pclk edge
+after it leaves reset. Let E be the later of Pb + 2 and Pe. The synchronizer
+takes the flag at Pb, the APB state machine sees it at every edge from
+Pb + 2 to E + 2, and the flag is released at E. A transfer captured at pclk
+edge m ends as follows, for a reset of any length at either clk period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - captured at
+     - outcome
+   * - m <= Pb - 5
+     - Performed before the flag is seen, OKAY.
+   * - Pb - 4 or Pb - 3
+     - Performed. OKAY if its acknowledge is seen before the flag,
+       otherwise PSLVERR at Pb + 2.
+   * - Pb - 2 to Pb
+     - PSLVERR at Pb + 2. It may have been performed (erratum below).
+   * - Pb + 1 to E + 1
+     - Refused. PSLVERR at m + 1, nothing is performed.
+   * - m >= E + 2
+     - Performed normally, exactly once.
+
+A reset of one clk edge on ``rst_n``, the shortest that the clk domain
+takes, keeps the clk domain in reset for one clk period, so Pe is at most
+Pb + 1 and E is Pb + 2. Transfers captured at Pb + 1 to Pb + 3 are then
+refused and the first normal one is captured at Pb + 4, which can be 4.6
+pclk cycles after the clk domain leaves reset.
+
+A transfer captured at Pb - 2 to Pb raises its request before the flag is
+seen. The clk side waits after its reset until it has seen the request low,
+and if the request falls and rises again within the reset or soon after, it
+performs the access although the APB side ends the transfer with PSLVERR at
+Pb + 2. At 6.25 ns with ``rst_n`` low at clk edge 32, a CTRL write of 0x11
+captured at pclk edge 10 (Pb) is performed at clk edge 39 and reads back
+afterwards. A register write performed after the clk domain has left reset
+keeps its effect, and a TABLE_DATA access performed that way advances BIN.
+Software must therefore take PSLVERR within the window as "may have been
+performed". A retried TABLE_DATA write lands in the next bin.
+
+The row on the acknowledge and the flag at one edge cannot be reached from
+the ports at the specified clocks in zero delay. The reset clears the
+acknowledge when it sets the flag, a new acknowledge needs at least five clk
+edges after the reset, and the flag ends any waiting transfer at Pb + 2.
+Only synchronizers that resolve in opposite ways reach it, so a property
+proof of the bridge's APB side, with both synchronizer outputs free, holds
+the outcome in place of a bench case.
