@@ -131,8 +131,11 @@ At most twelve runs of the bench, under 40 s together in Verilator.
        write, an access in the first cycle after
      - R4
    * - ``+case=reset_phase``
-     - ``rst_n`` alone at every phase of a register write and a table write
-     - R4
+     - ``rst_n`` alone at every phase of a register write and a table write;
+       then a one-edge ``rst_n`` pulse with the bus idle and one transfer
+       set up at each of the first six pclk edges after it, each read back,
+       at eight phases of the pulse against pclk
+     - R4, B1, B2
    * - ``+case=settings``
      - enables, steps and loop delay changed in mid-traffic; learner and
        actuator toggled
@@ -175,6 +178,84 @@ The workload run prints, from port activity alone:
      - largest distance from a marker observation to the first output that
        it changes, less the three-cycle tail from the multiply stage to the
        output port
+
+Bridge reset cases
+------------------
+
+The short-reset part of ``reset_phase`` holds ``rst_n`` low at one clk
+edge, the shortest reset that the clk domain takes, with the bus idle. One
+transfer is then set up at one of the first six pclk edges after the pulse,
+and read back once the flag has cleared. The targets rotate over CTRL, a
+band's STEP and TABLE_DATA, the last read back through TABLE_ADDR and the
+word of bin 0. The pulse is placed at eight phases, 2.5 ns apart, of Pb
+(the first pclk edge after the clk domain enters reset) against the reset,
+so that Pb falls inside the reset in three of them and after it in five.
+At both clk periods the 48 transfers split the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - captured at
+     - transfers
+     - outcome
+   * - Pb - 1 and Pb
+     - 9
+     - performed, PSLVERR
+   * - Pb + 1 to Pb + 3
+     - 24
+     - refused
+   * - Pb + 4 and Pb + 5
+     - 15
+     - performed, OKAY
+
+The transfer at Pb + 3 is refused by the design and performed by a flag
+released at the first pclk edge after the reset, at every phase. The case
+is made by the model at 7.2727 ns for the base and the second revision and
+at 6.25 ns in the copies of the speed grade and the metal-only revision.
+
+``make refusal-window`` checks the capture-edge rule of the interface
+specification against the model. It runs 26,496 single transfers (register
+and table reads and writes, resets of 1 to 30 clk edges, 24 phases, both
+clk periods) and fails on any outcome outside the rule, on a transfer
+performed twice, or on a model error. ``make refusal-window-fault`` checks
+a window that ends one edge late and must fail.
+
+The row on the acknowledge and the reset flag at one pclk edge has no bench
+case, since no port timing reaches it. ``make bridge-proof`` (and
+``eco-``, ``fast-`` and ``fast-eco-bridge-proof`` on the levels' copies)
+proves with SymbiYosys that a flag seen in APB_START or APB_WAIT ends the
+transfer with PREADY and PSLVERR, drops the request and returns to
+APB_IDLE, with both synchronizer outputs and the registers behind the clock
+gates left free. The proof is by k-induction and only a PASS of both the
+base case and the induction passes. ``make bridge-proof-fault`` runs it on
+a copy whose wait state takes the acknowledge first, which must fail.
+
+Both faults are ``[[fault]]`` entries of every level's sign-off, as patches
+in ``tests/faults/``. The early flag release must fail ``bench``, and the
+acknowledge priority must make the level's proof print its failure line.
+The second revision, the speed grade and the metal-only revision remake
+their source copy from the patched ``rtl/`` first.
+
+Reset survivors
+~~~~~~~~~~~~~~~
+
+Four mutants of sign-off's draws survive because a register loses its
+reset: ``stage_valid`` of ``u_band1.g_pipe[3]`` (every level, known since
+the first release) and, from a second draw with seed 1 on the metal-only
+revision, ``err_clip`` of ``u_band1.u_err``, ``stage_valid`` of
+``u_band0.g_pipe[6]`` and ``lo_valid`` of ``u_band0.u_err``. Each reloads
+at every clk edge from registers that are reset. ``make survivors`` runs
+each as a patch from ``tests/mutants/`` in the four-state simulator on the
+case ``reset_start``, which holds ``rst_n`` low at clk edge 0 only, so that
+the mutated register starts unknown. The bench prints every judged port
+value with ``+trace``, and the mutant's trace must equal the design's from
+the first judged edge on (clk edge 2, pclk edge 1). The runs are made on
+the base at 7.2727 ns and on the metal-only revision's copy at 6.25 ns.
+``make survivors-fault`` does the same with a mutant whose lost reset shows
+at the ports (band 0's ERR_CLIPS counter), and its trace must differ.
+
+The bench compares ports in four states (``!==``), so an unknown output
+bit fails a four-state run. In Verilator this changes nothing.
 
 Second revision
 ---------------
