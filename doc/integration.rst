@@ -65,7 +65,10 @@ Clocks and resets
        sample ports are timed to it with 2.9 ns outside on each side, and
        the observation ports with 3.6 ns
    * - ``pclk``
-     - 50 MHz, asynchronous to ``clk``; APB ports with 9 ns outside
+     - 50 MHz, asynchronous to ``clk``; APB ports with 9 ns outside. It
+       may stop while no transfer is in progress. The sample path and the
+       learner keep running, and a clk-domain reset in the meantime is
+       seen by the APB side once ``pclk`` runs again
    * - ``rst_n``
      - asynchronous, active low; must be low at a rising edge of ``clk``
        with the clock running (the block synchronizes both its assertion and

@@ -147,10 +147,10 @@ p0, at which the transfer is captured).
 - The clk side sees the request at its second clk edge after p1 and performs
   the access at the third (edge e). A register write takes effect at e; a
   register read returns the value held before e.
-- The acknowledge is raised at e, or at e + 3 for a TABLE_DATA read. The APB
-  side sees it at its second pclk edge after that, and at the third it drops
-  the request and raises PREADY (with PSLVERR and, for reads, PRDATA) for one
-  cycle.
+- The acknowledge is raised at e, or at e + 3 for an accepted TABLE_DATA
+  read. The APB side sees it at its second pclk edge after that, and at the
+  third it drops the request and raises PREADY (with PSLVERR and, for reads,
+  PRDATA) for one cycle.
 - The clk side drops the acknowledge at the third clk edge after the request
   falls.
 
@@ -175,11 +175,11 @@ two-flop synchronizers in each direction and from the ratio of the clocks:
      - p0 + 5 or p0 + 6 in equal shares of phase
 
 Eleven clk periods at 7.2727 ns equal four pclk periods, so the phase does
-not average out, and back-to-back transfers settle at p0 + 5. In the cases
-of the released levels 23% of register transfers end at p0 + 4 and 77% at
-p0 + 5. A transfer set up in the first cycle after ``presetn`` is captured
-two edges later. Software must wait for PREADY and must not count on a
-fixed number of wait states.
+not average out, and back-to-back transfers at this period settle at
+p0 + 6. In the cases of the released levels 23% of register transfers end
+at p0 + 4 and 77% at p0 + 5. A transfer set up in the first cycle after
+``presetn`` is captured two edges later. Software must wait for PREADY and
+must not count on a fixed number of wait states.
 
 Table access timing
 ~~~~~~~~~~~~~~~~~~~
@@ -227,8 +227,9 @@ Where requests meet
      - The reset flag wins: PSLVERR. No bench case reaches this row (see
        below); a property proof of the bridge holds it.
    * - ``presetn`` during a transfer
-     - The APB side forgets the transfer. If the request had reached the
-       clk side, the access is performed there once; otherwise not at all.
+     - The APB side forgets the transfer. If the clk side's first
+       synchronizer flop had sampled the request, the access is performed
+       there once; otherwise not at all.
        The next transfer waits until the old acknowledge has fallen.
    * - An APB transfer in the first cycle after ``presetn`` ends
      - Captured at the first edge at which the APB side is out of reset

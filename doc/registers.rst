@@ -35,8 +35,9 @@ registers stand at ``0x100 * (B + 1)`` plus the offset.
    * - 0x00C
      - STATUS
      - RO
-     - [0] BUSY0, [1] BUSY1: a learner stage of the band holds a valid
-       update
+     - [0] BUSY0, [1] BUSY1: a tap update of the band is between its
+       edges 1 and 5 (set at edge 1, clear at edge 5). LO canceller
+       updates do not set it
      - 0x00000000
    * - 0x010
      - COUNT_CLEAR

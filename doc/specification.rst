@@ -492,12 +492,48 @@ the macro clock pins about 0.4 ns ahead of the register leaves. Trunks, the
 tree nets that reach no register or macro pin, run on Metal4 and Metal5.
 Gated branches are balanced against the free ones: those that come out
 late are built again with their lateness as lead, and a gate still late
-after a first global route is moved up the tree. After detailed routing, a
-gated branch that came out early by more than 0.07 ns gets one buffer in
-front of its gate. In ``shift`` the pclk tree
+after a first global route is moved up the tree. In ``shift`` the pclk tree
 is delayed at its root to the mean arrival of the clk tree. The skew
 budget among the registers of one clock is 0.15 ns at every corner,
 measured by the project's clock report on the extracted layout.
+
+After detailed routing, a clock ECO compares each gated branch, and each
+leaf buffer that drives only registers, with a reference taken from the
+mean register arrival of its clock, at the slow corner on extracted wires.
+A branch or leaf that is early by more than the level's threshold gets one
+buffer, and only the new buffers and the nets they split are routed again.
+The second revision keeps the base's clock tree, and the metal-only
+revision keeps the speed grade's as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - speed grade
+   * - reference
+     - mean register arrival
+     - mean register arrival plus 0.02 ns
+   * - early threshold
+     - 0.06 ns
+     - 0.05 ns
+   * - early gated branch
+     - one ``sg13g2_buf_1`` in front of the gate
+     - one ``sg13g2_buf_1`` in front of the gate, placed beside it
+   * - early leaf
+     - one ``sg13g2_buf_1`` in front of the leaf buffer
+     - one ``sg13g2_buf_8`` after the leaf buffer, placed beside it
+   * - late leaf
+     - left as it is
+     - late by more than 0.06 ns past the reference, moved in the first
+       pass onto the input net of the tree buffer above it where that net
+       has room
+   * - passes
+     - one
+     - two, the second on the wires that the first routed
+   * - corners in the session
+     - slow and fast
+     - slow
 
 Floorplan
 ---------
