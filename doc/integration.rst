@@ -304,24 +304,6 @@ modes at every corner (``runs/release_1_1.rst``):
      - 1.060 ns
      - 1.051 ns
 
-Errata
-------
-
-Every released level (base, second revision, speed grade and metal-only
-revision) has the following behaviour, which a fix would change in every
-layout.
-
-- A transfer captured at pclk edge Pb - 2 to Pb, where Pb is the first pclk
-  edge after the clk domain enters reset, ends with PSLVERR but may have
-  been performed, before the reset or after it. A register write performed
-  after the reset keeps its effect. Software must take PSLVERR that comes
-  within the window of a clk-domain reset as "may have been performed", and
-  read back what it wrote before a retry. A retried TABLE_DATA write lands
-  in the next bin, since the first one has already advanced BIN.
-
-The interface specification gives the capture edges of every outcome under
-"Transfers around a clk-domain reset".
-
 Hand-off views
 --------------
 

@@ -220,21 +220,24 @@ Where requests meet
    * - An access to an unlisted address
      - PSLVERR, no effect.
    * - An APB transfer that meets a clk-domain reset
-     - Ends as the capture edge gives in "Transfers around a clk-domain
+     - Ends as its start edge gives in "Transfers around a clk-domain
        reset" below. It never hangs, and it is performed at most once.
    * - A transfer whose acknowledge and reset flag are seen at the same
        pclk edge
-     - The reset flag wins: PSLVERR. No bench case reaches this row (see
-       below); a property proof of the bridge holds it.
+     - The acknowledge wins: the transfer ends as performed (see below).
    * - ``presetn`` during a transfer
-     - The APB side forgets the transfer. If the clk side's first
-       synchronizer flop had sampled the request, the access is performed
-       there once; otherwise not at all.
-       The next transfer waits until the old acknowledge has fallen.
+     - The APB side forgets the transfer and the acknowledge is cleared.
+       If the clk side's first synchronizer flop had sampled the request,
+       the access is performed there once; otherwise not at all.
    * - An APB transfer in the first cycle after ``presetn`` ends
      - Captured at the first edge at which the APB side is out of reset
-       (the second pclk edge after ``presetn`` is seen high) and performed
-       normally, setup phase or access phase alike.
+       (the second pclk edge after ``presetn`` is seen high), setup phase
+       or access phase alike. Performed normally if the clk domain left
+       reset before that edge. A ``rst_n`` pulse while ``presetn`` is low
+       changes nothing here.
+   * - ``presetn`` released while the clk domain is in reset
+     - Transfers end as in "Transfers around a clk-domain reset", with Pb
+       taken as the first edge at which the APB side runs.
    * - A sample or observation in the first cycle after ``rst_n`` ends
      - Processed normally from the first edge at which the clk domain
        works (edge u + 2, see the design specification). Samples offered
@@ -282,52 +285,62 @@ Transfers around a clk-domain reset
 -----------------------------------
 
 While the clk domain is in reset, the bridge's reset flag is set
-asynchronously on the APB side and holds itself across pclk edges until its
-own two-flop synchronizer has seen it. We count pclk edges from Pb, the first
-pclk edge after the clk domain enters reset, and Pe, the first pclk edge
-after it leaves reset. Let E be the later of Pb + 2 and Pe. The synchronizer
-takes the flag at Pb, the APB state machine sees it at every edge from
-Pb + 2 to E + 2, and the flag is released at E. A transfer captured at pclk
-edge m ends as follows, for a reset of any length at either clk period:
+asynchronously on the APB side and holds itself across pclk edges. We count
+pclk edges from Pb, the first pclk edge after the clk domain enters reset,
+and Pe, the first pclk edge after it leaves reset. The flag's synchronizer
+takes the flag at Pb, and the APB state machine sees it from Pb + 2. The
+flag is released at E, the first edge from the later of Pb + 2 and Pe at
+which the request is low, and the state machine sees it up to E + 2. The
+acknowledge is not cleared by the clk-domain reset.
+
+Each transfer is keyed by s, the pclk edge at which it leaves the start
+state: m + 1 for a transfer captured at m, or later when its request waits
+for the previous acknowledge to fall. A transfer ends as follows, for a
+reset of any length at either clk period:
 
 .. list-table::
    :header-rows: 1
 
-   * - captured at
+   * - start edge
      - outcome
-   * - m <= Pb - 5
-     - Performed before the flag is seen, OKAY.
-   * - Pb - 4 or Pb - 3
-     - Performed. OKAY if its acknowledge is seen before the flag,
-       otherwise PSLVERR at Pb + 2.
-   * - Pb - 2 to Pb
-     - PSLVERR at Pb + 2. It may have been performed (erratum below).
-   * - Pb + 1 to E + 1
-     - Refused. PSLVERR at m + 1, nothing is performed.
-   * - m >= E + 2
+   * - s <= Pb - 3
+     - Performed, OKAY.
+   * - Pb - 2
+     - Performed, OKAY. A TABLE_DATA read whose data is not yet held when
+       the reset comes is refused instead, with PSLVERR at Pb + 3. The
+       reset clears TABLE_ADDR, BIN step included.
+   * - Pb - 1
+     - Performed and OKAY if the clk side took it before its reset,
+       otherwise refused with PSLVERR at Pb + 3.
+   * - Pb or Pb + 1
+     - Refused. PSLVERR at Pb + 3, nothing is performed.
+   * - Pb + 2 to E + 2
+     - Refused. PSLVERR at s, nothing is performed.
+   * - s >= E + 3
      - Performed normally, exactly once.
+
+No transfer both is performed and ends with PSLVERR. A performed transfer
+may still have its effect undone by the reset itself (a register write, or
+the BIN step of a TABLE_DATA access), as for any access before a reset.
 
 A reset of one clk edge on ``rst_n``, the shortest that the clk domain
 takes, keeps the clk domain in reset for one clk period, so Pe is at most
-Pb + 1 and E is Pb + 2. Transfers captured at Pb + 1 to Pb + 3 are then
-refused and the first normal one is captured at Pb + 4, which can be 4.6
-pclk cycles after the clk domain leaves reset.
+Pb + 1. With the bus idle E is Pb + 2, transfers captured at Pb + 1 to
+Pb + 3 are refused, and the first normal one is captured at Pb + 4. A
+transfer refused from its wait state moves E to Pb + 4, since its request
+falls at Pb + 3.
 
-A transfer captured at Pb - 2 to Pb raises its request before the flag is
-seen. The clk side waits after its reset until it has seen the request low,
-and if the request falls and rises again within the reset or soon after, it
-performs the access although the APB side ends the transfer with PSLVERR at
-Pb + 2. At 6.25 ns with ``rst_n`` low at clk edge 32, a CTRL write of 0x11
-captured at pclk edge 10 (Pb) is performed at clk edge 39 and reads back
-afterwards. A register write performed after the clk domain has left reset
-keeps its effect, and a TABLE_DATA access performed that way advances BIN.
-Software must therefore take PSLVERR within the window as "may have been
-performed". A retried TABLE_DATA write lands in the next bin.
+When the APB side leaves its own reset while the clk domain is still in
+reset, the same table holds with Pb taken as the first pclk edge at which
+the APB side runs, the second after ``presetn`` is seen high. If the clk
+domain has left reset before that edge, the flag is released while
+``presetn`` is low, as long as ``pclk`` runs, and every transfer after
+``presetn`` is performed normally.
 
-The row on the acknowledge and the flag at one edge cannot be reached from
-the ports at the specified clocks in zero delay. The reset clears the
-acknowledge when it sets the flag, a new acknowledge needs at least five clk
-edges after the reset, and the flag ends any waiting transfer at Pb + 2.
-Only synchronizers that resolve in opposite ways reach it, so a property
-proof of the bridge's APB side, with both synchronizer outputs free, holds
-the outcome in place of a bench case.
+An acknowledge raised just before the reset and the flag can be seen at the
+same pclk edge. The acknowledge then wins and the transfer ends as
+performed. A waiting transfer that sees the flag alone waits one more edge,
+because the acknowledge's synchronizer can resolve one edge after the
+flag's, and a property proof of the bridge's APB side, with both
+synchronizer outputs free, holds this order.
+

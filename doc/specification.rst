@@ -402,8 +402,9 @@ After a reset of the clk domain alone:
 - the APB side keeps working, and every transfer that overlaps the reset ends
   with PSLVERR (see the interface specification).
 
-``presetn`` resets the APB side of the bridge. It is asserted asynchronously
-and released through a two-flop synchronizer on pclk. After a reset of the
+``presetn`` resets the APB side of the bridge and the bridge's acknowledge.
+It is asserted asynchronously and released through a two-flop synchronizer
+on pclk. After a reset of the
 APB side alone the sample path keeps running with its settings.
 
 ``test_mode`` selects the raw reset pins in place of both synchronizers, so
@@ -419,15 +420,30 @@ e at which it sees it, returns read data and the error in hold registers
 without reset, and raises an acknowledge, which the APB side synchronizes in
 two flops. The APB side then drops the request, completes the transfer with
 PREADY for one cycle, and the clk side drops the acknowledge when it sees the
-request low. After its own reset the clk side performs a request only after
-it has first seen the request low, so a transfer is performed at most once.
+request low.
 
 A sticky flag on the APB side is set asynchronously while the clk domain is
-in reset, and is read only through a two-flop synchronizer on pclk. While the
-synchronized flag is set, every transfer that is waiting ends at the next
-pclk edge with PSLVERR, and the flag clears once the clk-domain reset has
-ended. The interface specification gives the landing rules and the cycle
-counts.
+in reset, and is read through a two-flop synchronizer on each clock. We
+handle a clk-domain reset as follows:
+
+- The acknowledge is reset by ``presetn`` alone, so a transfer that the clk
+  side performed just before its reset still ends with its data and error.
+- A waiting transfer that sees the synchronized flag and no acknowledge
+  waits one more pclk edge, because an acknowledge raised just before the
+  reset can resolve one edge after the flag. Without it the transfer ends
+  with PSLVERR, and nothing has been performed. A transfer that has not
+  raised its request yet ends with PSLVERR at once.
+- The APB side releases the flag once it has seen it and its request is
+  low, and at once while ``presetn`` holds it in reset.
+- After its own reset the clk side takes no request until it has seen the
+  request low and the released flag, so a request raised before the APB
+  side saw the reset is never performed, and no transfer is performed
+  twice.
+
+The clk side sees the released flag within three clk edges, while the APB
+side raises no new request until three pclk edges after the release, so
+``clk`` must be faster than ``pclk``. The interface specification gives the
+landing rules and the cycle counts.
 
 Table access
 ------------

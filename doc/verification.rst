@@ -182,15 +182,34 @@ The workload run prints, from port activity alone:
 Bridge reset cases
 ------------------
 
-The short-reset part of ``reset_phase`` holds ``rst_n`` low at one clk
-edge, the shortest reset that the clk domain takes, with the bus idle. One
-transfer is then set up at one of the first six pclk edges after the pulse,
-and read back once the flag has cleared. The targets rotate over CTRL, a
-band's STEP and TABLE_DATA, the last read back through TABLE_ADDR and the
-word of bin 0. The pulse is placed at eight phases, 2.5 ns apart, of Pb
-(the first pclk edge after the clk domain enters reset) against the reset,
-so that Pb falls inside the reset in three of them and after it in five.
-At both clk periods the 48 transfers split the same way:
+The bridge cases follow the interface specification's rules for transfers
+around either reset. Every transfer in them is followed by a read-back of
+its target, so a refused transfer that was performed, or a performed one
+that was lost, shows at the ports.
+
+- Power-up with ``presetn`` released after ``rst_n``: both resets are low
+  for eight clk edges, ``presetn`` rises 40 clk periods after ``rst_n`` in
+  ``reset_apb`` and 5 in ``reset_clk``, and a CTRL write of 0x44 is set up
+  one and three pclk cycles after it. Both are performed normally.
+- ``presetn`` low around a clk-domain reset, in ``reset_apb``: resets of
+  1, 6 and 40 clk edges, ``presetn`` rising 20 and 1 clk periods before
+  ``rst_n`` returns high and 1, 5, 60 and 200 after (where the reset is
+  long enough), and a CTRL write set up at each of the first eight pclk
+  cycles after ``presetn`` rises, 120 transfers in all.
+- A one-edge reset with the bus idle, in ``reset_phase``: one transfer set
+  up at one of the first six pclk edges after the pulse. The targets rotate
+  over CTRL, a band's STEP and TABLE_DATA, the last read back through
+  TABLE_ADDR and the word of bin 0. The pulse is placed at eight phases,
+  2.5 ns apart, of Pb (the first pclk edge after the clk domain enters
+  reset) against the reset, so that Pb falls inside the reset in three of
+  them and after it in five.
+- At the same eight phases, a CTRL write captured at Pb, and a TABLE_DATA
+  write followed at once by a TABLE_DATA read, the pair set up four to
+  eight edges before Pb, so that the read's request waits for the write's
+  acknowledge and rises from Pb - 1 to Pb + 1.
+
+At both clk periods the 48 transfers of the one-edge sweep split the same
+way:
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +219,7 @@ At both clk periods the 48 transfers split the same way:
      - outcome
    * - Pb - 1 and Pb
      - 9
-     - performed, PSLVERR
+     - refused, nothing performed
    * - Pb + 1 to Pb + 3
      - 24
      - refused
@@ -208,33 +227,61 @@ At both clk periods the 48 transfers split the same way:
      - 15
      - performed, OKAY
 
-The transfer at Pb + 3 is refused by the design and performed by a flag
-released at the first pclk edge after the reset, at every phase. The case
-is made by the model at 7.2727 ns for the base and the second revision and
+Every write captured at Pb is refused and CTRL reads back unchanged. The
+transfer at Pb + 3 is refused by the design and performed by a flag
+released at the first pclk edge after the reset, at every phase. The cases
+are made by the model at 7.2727 ns for the base and the second revision and
 at 6.25 ns in the copies of the speed grade and the metal-only revision.
+On the bridge as released, ``reset_clk`` fails at the power-up write (pclk
+edge 9), ``reset_apb`` at its power-up write (edge 22), and
+``reset_phase`` at edge 1,362, where a write performed just before a
+three-edge reset ended with PSLVERR.
 
-``make refusal-window`` checks the capture-edge rule of the interface
-specification against the model. It runs 26,496 single transfers (register
-and table reads and writes, resets of 1 to 30 clk edges, 24 phases, both
-clk periods) and fails on any outcome outside the rule, on a transfer
-performed twice, or on a model error. ``make refusal-window-fault`` checks
-a window that ends one edge late and must fail.
+``make refusal-window`` checks the start-edge rule of the interface
+specification against the model. It runs 33,120 single transfers around a
+clk-domain reset (register and table reads and writes, and a table read
+behind a write, resets of 1 to 30 clk edges, 24 phases, both clk periods)
+and 7,488 register transfers after ``presetn`` released from 20 clk periods
+before the end of a clk-domain reset to 8 after it. It fails on any outcome
+outside the rule, on a transfer performed twice, performed and ended with
+PSLVERR, or ended OKAY without being performed, and on a model error.
+``make refusal-window-fault`` checks a window that ends one edge late and
+must fail. The model's own tests (``make model-test``) add a write
+performed just before a one-edge reset, which must end OKAY, the first
+write after ``presetn`` at three lags and six setup cycles, and a write
+captured at Pb at eight phases and both periods, which must be refused.
 
-The row on the acknowledge and the reset flag at one pclk edge has no bench
-case, since no port timing reaches it. ``make bridge-proof`` (and
-``eco-``, ``fast-`` and ``fast-eco-bridge-proof`` on the levels' copies)
-proves with SymbiYosys that a flag seen in APB_START or APB_WAIT ends the
-transfer with PREADY and PSLVERR, drops the request and returns to
-APB_IDLE, with both synchronizer outputs and the registers behind the clock
-gates left free. The proof is by k-induction and only a PASS of both the
-base case and the induction passes. ``make bridge-proof-fault`` runs it on
-a copy whose wait state takes the acknowledge first, which must fail.
+An acknowledge and the reset flag seen at one pclk edge, where the
+acknowledge must win, occur in ``reset_phase`` five times at 7.2727 ns and
+twice at 6.25 ns. A late acknowledge during the extra edge of a waiting
+transfer that has seen the flag (APB_FLAG) comes only from synchronizers
+that resolve in opposite ways, so no bench case reaches it. ``make
+bridge-proof`` (and ``eco-``, ``fast-`` and ``fast-eco-bridge-proof`` on
+the levels' copies) proves with SymbiYosys, with both synchronizer outputs
+and the registers behind the clock gates left free, that:
 
-Both faults are ``[[fault]]`` entries of every level's sign-off, as patches
-in ``tests/faults/``. The early flag release must fail ``bench``, and the
-acknowledge priority must make the level's proof print its failure line.
-The second revision, the speed grade and the metal-only revision remake
-their source copy from the patched ``rtl/`` first.
+- a seen acknowledge ends a waiting transfer with the held error and drops
+  the request, whatever the flag;
+- the flag alone moves a waiting transfer to APB_FLAG with its request
+  still high, and APB_FLAG ends the transfer at the next edge, with PSLVERR
+  only if no acknowledge has come;
+- the flag refuses a transfer in APB_START at once, and PSLVERR comes from
+  nowhere else;
+- the request is high exactly in APB_WAIT and APB_FLAG;
+- the flag is released only with the request low or the APB side in reset.
+
+The proof is by k-induction and only a PASS of both the base case and the
+induction passes; an error or an undecided result fails the target. ``make
+bridge-proof-fault`` runs it on a copy whose wait state ends the transfer
+with PSLVERR as soon as the flag is seen, which must fail.
+
+Both bridge faults are ``[[fault]]`` entries of every level's sign-off, as
+patches in ``tests/faults/``. The early flag release (at the first pclk
+edge after the reset, without waiting for the flag to be seen and the
+request to be low) must fail ``bench``, and the flag priority must make the
+level's proof print its failure line. The second revision, the speed grade
+and the metal-only revision remake their source copy from the patched
+``rtl/`` first.
 
 Reset survivors
 ~~~~~~~~~~~~~~~

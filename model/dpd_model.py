@@ -124,7 +124,7 @@ EMPTY_U3 = (0, None, 0, 0, None, 0, 0)
 EMPTY_U4 = (0, False)
 
 # BRIDGE STATES
-IDLE, START, WAIT = "IDLE", "START", "WAIT"
+IDLE, START, WAIT, FLAG = "IDLE", "START", "WAIT", "FLAG"
 WAIT_LOW, BUSY, DONE = "WAIT_LOW", "BUSY", "DONE"
 
 
@@ -177,6 +177,7 @@ class Dut:
         self.hold_write = 0
         self._reset_clk()
         self.flag = 1
+        self.ack = 0
         self.presetn = 0
         self.presetn_change(0)
 
@@ -188,7 +189,7 @@ class Dut:
         self.ctrl = 0
         self.table_addr = 0
         self.bridge_state = WAIT_LOW
-        self.ack = 0
+        self.open_sync = (0, 0)
         # The request synchronizer resets to 1, so the clk side waits until it has truly
         # seen the request low. With 0, a request still high after a short reset would be
         # performed a second time.
@@ -198,6 +199,7 @@ class Dut:
 
     # APB SIDE RESET
     def _reset_apb(self):
+        self.ack = 0
         self.apb_state = IDLE
         self.req = 0
         self.pready = 0
@@ -432,7 +434,9 @@ class Dut:
         state = self.bridge_state
         if state == WAIT_LOW:
             if not seen:
-                self.bridge_state = IDLE
+                self.ack = 0
+                if self.open_sync[1]:
+                    self.bridge_state = IDLE
         elif state == IDLE:
             if seen:
                 self.bridge_state = self._perform(edge, busy, update)
@@ -445,14 +449,20 @@ class Dut:
             elif edge == self.read_edge + 3:
                 self.read_hold = None if self.read_word is None else pack_gain(self.read_word)
                 self.error_hold = 0
-                self.ack = 1
+                self._acknowledge()
                 self.bridge_state = DONE
         elif state == DONE:
             if not seen:
                 self.ack = 0
                 self.bridge_state = IDLE
         self.req_sync = (self.req, self.req_sync[0])
+        self.open_sync = (1 - self.flag, self.open_sync[0])
         return update
+
+    def _acknowledge(self):
+        # presetn holds the acknowledge low, and a clk-domain reset leaves it alone
+        if self.presetn_sync[1]:
+            self.ack = 1
 
     def _perform(self, edge, busy, update):
         self.performed = edge
@@ -516,7 +526,7 @@ class Dut:
             error = 1
         self.read_hold = 0 if error else value
         self.error_hold = error
-        self.ack = 1
+        self._acknowledge()
         return DONE
 
     # PCLK EDGE
@@ -524,6 +534,7 @@ class Dut:
         if self.presetn_sync[1]:
             flag_seen = self.flag_sync[1]
             ack_seen = self.ack_sync[1]
+            request = self.req
             ready = self.pready
             self.pready = 0
             self.pslverr = 0
@@ -542,25 +553,27 @@ class Dut:
                 elif not ack_seen:
                     self.req = 1
                     self.apb_state = WAIT
-            elif state == WAIT:
+            elif state == WAIT and not ack_seen:
                 if flag_seen:
-                    self.req = 0
-                    self.pready = 1
-                    self.pslverr = 1
-                    self.apb_state = IDLE
-                elif ack_seen:
-                    self.req = 0
-                    self.pready = 1
+                    self.apb_state = FLAG
+            elif state in (WAIT, FLAG):
+                self.req = 0
+                self.pready = 1
+                self.pslverr = 1
+                if ack_seen:
                     self.pslverr = self.error_hold
                     if not self.hold_write:
                         if self.read_hold is None:
                             raise ModelError("an unloaded table word is read back over APB")
                         self.prdata = self.read_hold
-                    self.apb_state = IDLE
+                self.apb_state = IDLE
+            release = flag_seen and not request
             self.ack_sync = (self.ack, self.ack_sync[0])
             self.flag_sync = (self.flag, self.flag_sync[0])
-            if flag_seen and not self.rst_active:
-                self.flag = 0
+        else:
+            release = True
+        if release and not self.rst_active:
+            self.flag = 0
         self.presetn_sync = (1, self.presetn_sync[0]) if self.presetn else (0, 0)
         return self.apb_outputs()
 

@@ -11,7 +11,8 @@ from dpd_model import (ADDR_CONFIG, ADDR_CTRL, ADDR_ID, ADDR_TABLE_ADDR,
                        OFFSET_OUT_CLIPS, OFFSET_STEP, TAP_SEEDS, Harness, ModelError, band_base,
                        error_width_from_package, level, lfsr_next, pack_gain, sat, signed,
                        table_addr, unpack_gain)
-from gen_cases import Case, Constant, Mirror, Traffic, random_error, rectangle, steps
+from gen_cases import (Case, Constant, Mirror, Traffic, first_pclk_after, random_error, rectangle,
+                       short_reset_edge, steps)
 from pa_model import ClosedLoop, PowerAmplifier
 
 WIDTH = 8
@@ -289,6 +290,45 @@ def test_reset_ends_transfers_with_error():
         case.write(ADDR_TABLE_ADDR, table_addr(0, 0, 0x00, 1))
         assert case.read(ADDR_TABLE_DATA) == pack_gain((0x4000, 0))
         assert case.read(ADDR_TABLE_DATA) == 0x00004321
+
+
+def test_acknowledge_outlives_clk_reset():
+    case = started_case({0x00})
+    harness = case.harness
+    for lag in range(4):
+        transfer = harness.submit(True, ADDR_CTRL, 0x11 + lag, error=None)
+        while harness.dut.bridge_state != "DONE":
+            harness.run_clk(1)
+        case.reset_clk(1, at=harness.clk_edge + lag)
+        harness.wait(transfer)
+        assert not transfer.error, f"a write performed {lag} edges before the reset ends with PSLVERR"
+        case.settle()
+
+
+def test_first_write_after_presetn():
+    for lag in (5, 40, 300):
+        for setup in range(6):
+            case = Case("test", WIDTH)
+            case.power_on(lag, setup, 0x44)
+            assert case.harness.transfers[1].rdata == 0x44
+
+
+def test_write_captured_at_reset_is_refused():
+    for period in (7.2727, 6.25):
+        case = Case("test", WIDTH, period)
+        case.start()
+        harness = case.harness
+        for phase in range(8):
+            case.settle()
+            value = 0x10 | (phase & 1)
+            edge = short_reset_edge(harness, 625 + 2500 * phase)
+            harness.rst_low.add(edge)
+            harness.run_until_pclk(first_pclk_after(harness, harness.clk_time(edge + 1)))
+            transfer = harness.submit(True, ADDR_CTRL, value, error=None)
+            harness.wait(transfer)
+            assert transfer.error, f"write captured at Pb ends OKAY at {period} ns, step {phase}"
+            case.settle()
+            assert case.read(ADDR_CTRL) == 0, f"refused write performed at {period} ns, step {phase}"
 
 
 # CLOSED LOOP

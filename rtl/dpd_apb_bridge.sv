@@ -30,7 +30,8 @@ module dpd_apb_bridge (
   typedef enum logic [1:0] {
     APB_IDLE,
     APB_START,
-    APB_WAIT
+    APB_WAIT,
+    APB_FLAG
   } apb_state_t;
 
   apb_state_t  apb_state;
@@ -64,12 +65,14 @@ module dpd_apb_bridge (
   );
 
   // The flag is kept inverted so that the clk-domain reset can clear it
-  // asynchronously. Its synchronizer resets to 1 so that a transfer right
-  // after presetn is not refused.
+  // asynchronously. It is released one pclk edge after the request is low,
+  // because its release lets the clk side take requests again. While the APB
+  // side is in reset no transfer is open, so it is released at once and a
+  // clk-domain reset during presetn is not reported afterwards.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n)
       reset_flag_n <= 1'b0;
-    else if (flag_s)
+    else if ((flag_s && !req) || !prst_n)
       reset_flag_n <= 1'b1;
   end
 
@@ -85,7 +88,7 @@ module dpd_apb_bridge (
   assign flag_s = !reset_flag_n_s;
 
   assign capture     = (apb_state == APB_IDLE) && apb_psel && !pready_q;
-  assign load_prdata = (apb_state == APB_WAIT) && !flag_s && ack_s && !hold_write;
+  assign load_prdata = ((apb_state == APB_WAIT) || (apb_state == APB_FLAG)) && ack_s && !hold_write;
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
@@ -112,19 +115,25 @@ module dpd_apb_bridge (
           end
         end
         APB_WAIT: begin
-          if (flag_s) begin
-            req       <= 1'b0;
-            pready_q  <= 1'b1;
-            pslverr_q <= 1'b1;
-            apb_state <= APB_IDLE;
-          end else if (ack_s) begin
+          if (ack_s) begin
             req       <= 1'b0;
             pready_q  <= 1'b1;
             pslverr_q <= error_hold;
             apb_state <= APB_IDLE;
+          end else if (flag_s) begin
+            apb_state <= APB_FLAG;
           end
         end
-        default: apb_state <= APB_IDLE;
+
+        // An acknowledge raised just before the clk-domain reset can resolve
+        // one edge after the flag, so the transfer is refused only if it
+        // has not come by the next edge.
+        APB_FLAG: begin
+          req       <= 1'b0;
+          pready_q  <= 1'b1;
+          pslverr_q <= ack_s ? error_hold : 1'b1;
+          apb_state <= APB_IDLE;
+        end
       endcase
     end
   end
@@ -178,6 +187,7 @@ module dpd_apb_bridge (
   logic        table_done;
   logic        load_hold;
   logic        clk_hold;
+  logic        open_s;
 
   // The request synchronizer resets to 1, so that WAIT_LOW sees the request
   // itself go low before a new one is taken.
@@ -190,6 +200,14 @@ module dpd_apb_bridge (
     .q     (req_s)
   );
 
+  // released flag, seen once the APB side has seen the reset
+  dpd_sync u_open_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reset_flag_n),
+    .q     (open_s)
+  );
+
   assign reg_access = (clk_state == CLK_IDLE) && req_s;
   assign reg_write  = hold_write;
   assign reg_addr   = hold_addr;
@@ -198,44 +216,53 @@ module dpd_apb_bridge (
   assign table_done = (clk_state == CLK_BUSY) && (busy_count == 2'd2);
   assign load_hold  = (reg_access && !reg_table_read) || table_done;
 
+  // After its reset the clk side takes no request until it has seen the
+  // request low and the flag released, so a request raised before the APB
+  // side saw the reset is never performed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clk_state  <= CLK_WAIT_LOW;
-      ack        <= 1'b0;
       busy_count <= 2'd0;
     end else begin
       case (clk_state)
         CLK_WAIT_LOW: begin
-          if (!req_s)
+          if (!req_s && open_s)
             clk_state <= CLK_IDLE;
         end
         CLK_IDLE: begin
           busy_count <= 2'd0;
           if (req_s) begin
-            if (reg_table_read) begin
+            if (reg_table_read)
               clk_state <= CLK_BUSY;
-            end else begin
-              ack       <= 1'b1;
+            else
               clk_state <= CLK_DONE;
-            end
           end
         end
         CLK_BUSY: begin
           busy_count <= busy_count + 2'd1;
-          if (table_done) begin
-            ack       <= 1'b1;
+          if (table_done)
             clk_state <= CLK_DONE;
-          end
         end
         CLK_DONE: begin
-          if (!req_s) begin
-            ack       <= 1'b0;
+          if (!req_s)
             clk_state <= CLK_IDLE;
-          end
         end
-        default: clk_state <= CLK_WAIT_LOW;
       endcase
     end
+  end
+
+  // The acknowledge is reset by presetn alone. It outlives a clk-domain
+  // reset, so a transfer performed just before that reset still ends OKAY
+  // with its held data.
+  always_ff @(posedge clk or negedge prst_n) begin
+    if (!prst_n)
+      ack <= 1'b0;
+    else if (reg_access && !reg_table_read)
+      ack <= 1'b1;
+    else if (table_done)
+      ack <= 1'b1;
+    else if (!req_s && (clk_state != CLK_BUSY))
+      ack <= 1'b0;
   end
 
   // read and error holds
