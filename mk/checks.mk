@@ -25,10 +25,12 @@ check-macro-enables check-reset-sync: check-%: $(CHECKS_NETLIST)
 
 # Each copy carries one fault that the checks must report: an asynchronous
 # reset on a macro enable register, an asynchronous clear on the first stage
-# of the clk reset synchronizer, and the reset flag taken past the first
-# stage of its synchronizer.
+# of the clk reset synchronizer, the reset flag taken past the first stage of
+# its pclk synchronizer and of its clk synchronizer, and the acknowledge
+# cleared by the clk-domain reset.
 CHECKS_FAULTS := $(CHECKS_BUILD)/structure/macro_enable_reset.v $(CHECKS_BUILD)/structure/clk_sync_clear.v \
-                 $(CHECKS_BUILD)/structure/flag_bypass.v
+                 $(CHECKS_BUILD)/structure/flag_bypass.v $(CHECKS_BUILD)/structure/open_bypass.v \
+                 $(CHECKS_BUILD)/structure/ack_clk_reset.v
 
 $(CHECKS_BUILD)/structure/macro_enable_reset.v: $(CHECKS_NETLIST)
 	@mkdir -p $(@D)
@@ -51,9 +53,30 @@ $(CHECKS_BUILD)/structure/flag_bypass.v: $(CHECKS_NETLIST)
 	     {print}' $< $< > $@
 	! cmp -s $< $@
 
+$(CHECKS_BUILD)/structure/open_bypass.v: $(CHECKS_NETLIST)
+	@mkdir -p $(@D)
+	awk 'NR == FNR {if (/u_open_sync\.meta\$$/) meta = 1; \
+	                if (meta && match($$0, /\.D\(.*\)/)) {net = substr($$0, RSTART + 3, RLENGTH - 4); meta = 0}; next} \
+	     /u_open_sync\.q\$$/ {found = 1} \
+	     found && match($$0, /\.D\(.*\)/) {$$0 = substr($$0, 1, RSTART - 1) ".D(" net ")" substr($$0, RSTART + RLENGTH); found = 0} \
+	     {print}' $< $< > $@
+	! cmp -s $< $@
+
+# The acknowledge takes the clear of the request synchronizer, which is the
+# clk-domain reset.
+$(CHECKS_BUILD)/structure/ack_clk_reset.v: $(CHECKS_NETLIST)
+	@mkdir -p $(@D)
+	awk 'NR == FNR {if (/u_req_sync\.meta\$$/) meta = 1; \
+	                if (meta && match($$0, /\.RESET_B\(.*\)/)) {net = substr($$0, RSTART + 9, RLENGTH - 10); meta = 0}; next} \
+	     /u_bridge\.ack\$$/ {found = 1} \
+	     found && match($$0, /\.RESET_B\(.*\)/) {$$0 = substr($$0, 1, RSTART - 1) ".RESET_B(" net ")" substr($$0, RSTART + RLENGTH); found = 0} \
+	     {print}' $< $< > $@
+	! cmp -s $< $@
+
 check-structure-faults: $(CHECKS_FAULTS)
 	@set -e; \
-	for item in macro-enables:macro_enable_reset reset-sync:clk_sync_clear reset-sync:flag_bypass; do \
+	for item in macro-enables:macro_enable_reset reset-sync:clk_sync_clear reset-sync:flag_bypass \
+	            reset-sync:open_bypass reset-sync:ack_clk_reset; do \
 	  check=$${item%%:*}; name=$${item#*:}; log=$(CHECKS_BUILD)/structure/$$name.log; \
 	  status=0; \
 	  $(CHECKS_PYTHON) scripts/check_reset_structure.py $$check --netlist $(CHECKS_BUILD)/structure/$$name.v \

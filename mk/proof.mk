@@ -1,18 +1,19 @@
 # BRIDGE PROOF
 # The APB side of the bridge is proved with both synchronizer outputs free.
-# A reset flag seen in APB_START or APB_WAIT must end the transfer with
-# PSLVERR, whatever the acknowledge.
+# An acknowledge seen in APB_WAIT ends the transfer with the held error,
+# whatever the reset flag. A transfer is refused only from APB_START or, one
+# edge after the flag, from APB_FLAG.
 PROOF_DIR     := $(BUILD)/proof
 PROOF_FILES   := tests/formal/bridge_flag.sby tests/formal/dpd_apb_bridge_props.sv
 PROOF_SBY     := timeout 120 sby -j 1 -f
-PROOF_FAULT   := tests/faults/bridge_ack_priority.patch
-PROOF_FAILURE := bridge-proof: the reset flag does not end the transfer with PSLVERR
+PROOF_FAULT   := tests/faults/bridge_flag_priority.patch
+PROOF_FAILURE := bridge-proof: a transfer is refused outside APB_START and APB_FLAG
 
 .PHONY: bridge-proof eco-bridge-proof fast-bridge-proof fast-eco-bridge-proof bridge-proof-fault
 
 # Arguments: the RTL folder and the run folder.
-# A counterexample to the flag property gives the failure line, and anything
-# short of a PASS from both the base case and the induction fails.
+# Each failed assertion prints its own line, and anything short of a PASS
+# from both the base case and the induction fails.
 define bridge-proof
 rm -rf $(2) && mkdir -p $(2)/rtl && \
 cp $(1)/dpd_apb_bridge.sv $(1)/dpd_sync.sv $(2)/rtl/ && cp $(PROOF_FILES) $(2)/ || exit 1; \
@@ -24,11 +25,20 @@ if [ $$status -eq 0 ] && [ "$$result" = PASS ] && grep -q 'successful proof by k
   echo "bridge-proof: PASS for $(1)/dpd_apb_bridge.sv by k-induction in $$seconds s"; \
 elif [ $$status -eq 2 ] && [ "$$result" = FAIL ] && grep -q 'counterexample trace \[basecase\]' $(2)/sby.log; then \
   grep -E 'summary: +(counterexample trace|failed assertion)' $(2)/sby.log | sed 's/^.*summary: */  /'; \
-  if grep -q 'failed assertion .*flag_ends_transfer' $(2)/sby.log; then \
-    echo "$(PROOF_FAILURE)"; \
-  else \
-    echo "bridge-proof: req is set outside APB_WAIT"; \
-  fi; \
+  names=$$(sed -n 's/^.*summary: *failed assertion .*\.\([a-z_]*\) at .*$$/\1/p' $(2)/sby.log | awk '!seen[$$0]++'); \
+  test -n "$$names" || echo "bridge-proof: a counterexample without a named assertion, see $(2)/sby.log"; \
+  for name in $$names; do \
+    case $$name in \
+      ack_ends_wait) echo "bridge-proof: an acknowledge seen in APB_WAIT does not end the transfer with the held error" ;; \
+      flag_in_wait_holds_request) echo "bridge-proof: a reset flag seen alone in APB_WAIT does not hold the request into APB_FLAG" ;; \
+      flag_state_ends_transfer) echo "bridge-proof: APB_FLAG does not end the transfer at its next edge" ;; \
+      flag_refuses_start) echo "bridge-proof: a reset flag seen in APB_START does not refuse the transfer" ;; \
+      refusal_only_from_start_or_flag_state) echo "$(PROOF_FAILURE)" ;; \
+      req_only_in_wait_or_flag) echo "bridge-proof: req is set outside APB_WAIT and APB_FLAG" ;; \
+      flag_released_with_request_low) echo "bridge-proof: the reset flag is released while req is high" ;; \
+      *) echo "bridge-proof: $$name fails" ;; \
+    esac; \
+  done; \
   exit 1; \
 else \
   tail -n 20 $(2)/sby.log; \
@@ -50,8 +60,8 @@ fast-eco-bridge-proof: $(FAST_ECO_SRC)/design.json $(PROOF_FILES)
 	@$(call bridge-proof,$(FAST_ECO_SRC)/rtl,$(PROOF_DIR)/fast_eco)
 
 # FAULT
-# The released RTL with the acknowledge taken ahead of the reset flag must
-# give the failure line.
+# A copy whose APB_WAIT refuses on the reset flag ahead of the acknowledge,
+# as the released bridge did, must give the failure line.
 bridge-proof-fault: rtl/dpd_apb_bridge.sv rtl/dpd_sync.sv $(PROOF_FILES) $(PROOF_FAULT)
 	rm -rf $(PROOF_DIR)/fault && mkdir -p $(PROOF_DIR)/fault
 	cp -r rtl $(PROOF_DIR)/fault/
@@ -60,6 +70,6 @@ bridge-proof-fault: rtl/dpd_apb_bridge.sv rtl/dpd_sync.sv $(PROOF_FILES) $(PROOF
 	  || status=$$?; \
 	cat $(PROOF_DIR)/fault/proof.log; \
 	if [ $$status -eq 0 ] || ! grep -qxF '$(PROOF_FAILURE)' $(PROOF_DIR)/fault/proof.log; then \
-	  echo "bridge-proof-fault: the proof did not reject the acknowledge taken ahead of the reset flag (exit $$status)"; exit 1; \
+	  echo "bridge-proof-fault: the proof did not reject the reset flag taken ahead of the acknowledge (exit $$status)"; exit 1; \
 	fi; \
-	echo "bridge-proof-fault: the proof rejected the acknowledge taken ahead of the reset flag, as it must"
+	echo "bridge-proof-fault: the proof rejected the reset flag taken ahead of the acknowledge, as it must"

@@ -24,8 +24,10 @@ input, an unparsed line, a crash or a time-out as well as on a real fault.
        pins tied inactive
    * - ``make check-reset-sync``
      - synthesized netlist
-     - the clk reset synchronizer has no asynchronous clear, and the reset
-       flag reaches pclk logic only through its synchronizer
+     - the clk reset synchronizer has no asynchronous clear, every
+       asynchronous clear comes from its own clock's reset but for the
+       bridge's flag and acknowledge, and each of those two reaches logic
+       only through its synchronizers
    * - ``make recurrence-slack``
      - synthesized netlist, ideal wires
      - worst setup slack into the accumulators' ``write_data`` is at least
@@ -93,11 +95,18 @@ the asynchronous pins of each flip-flop from the Liberty.
 - For S3 the two registers under ``u_clk_reset`` must take ``rst_n`` and
   then the first stage on D through buffers only, be clocked from ``clk``
   and have no asynchronous clear.
-- For S4 the flag ``u_bridge.reset_flag_n`` must feed the first stage of
-  ``u_bridge.u_flag_sync`` through buffers or inverters, that stage must
-  feed the second, and every register reached from the flag through logic
-  must be one of these two or the flag itself. Scan data inputs are left
-  out, since they are selected only in shift mode.
+- For S4 the registers cleared by the other clock's reset are named with
+  their reason: the flag ``u_bridge.reset_flag_n`` (pclk, cleared by the
+  clk-domain reset) and the acknowledge ``u_bridge.ack`` (clk, cleared by
+  the APB side's reset). Each must feed the first stage of its
+  synchronizers (``u_flag_sync`` and ``u_open_sync`` for the flag,
+  ``u_ack_sync`` for the acknowledge) through buffers or inverters, each
+  first stage must feed its second, the stages must be clocked by their
+  own clock and cleared by its reset, and every register reached from the
+  named register through logic must be one of these stages or the
+  register itself. Scan data inputs are left out, since they are selected
+  only in shift mode. Every other register with a live asynchronous pin
+  must be cleared from its own clock's reset alone.
 
 Recurrence slack
 ----------------
@@ -231,6 +240,12 @@ check fails for the expected reason.
    * - reset synchronizers
      - D of ``u_bridge.u_flag_sync.q`` taken from the flag
      - ``FAIL ... reaches u_bridge.u_flag_sync.q$_DFF_PP1_.D without the synchronizer``
+   * - reset synchronizers
+     - D of ``u_bridge.u_open_sync.q`` taken from the flag
+     - ``FAIL ... reaches u_bridge.u_open_sync.q$_DFF_PP0_.D without the synchronizer``
+   * - reset synchronizers
+     - the acknowledge cleared by the clk-domain reset
+     - ``FAIL u_bridge.ack$_DFFE_PP0P_ is cleared by the clk reset, expected the pclk reset``
    * - recurrence slack (``make recurrence-slack-fault``)
      - func SDC with a 5 ns clk
      - ``worst setup slack 1.538 ns``, ``recurrence-slack: FAIL``

@@ -13,12 +13,13 @@ RESET_EDGES = 2         # presetn synchronizer
 
 
 class Transfer:
-    def __init__(self, kind, setup, ready, previous, fresh):
+    def __init__(self, kind, setup, ready, capture, first):
         self.kind = kind
         self.setup = setup
         self.ready = ready
-        self.previous = previous    # PREADY edge of the transfer before, with no presetn between
-        self.fresh = fresh          # set up while the presetn synchronizer still holds reset
+        self.capture = capture      # first edge at which the APB side is out of reset
+        self.first = first          # no transfer before it since presetn
+        self.fresh = capture > setup
 
     @property
     def edges(self):
@@ -47,13 +48,14 @@ def transfers(folder):
     found = []
     aborted = 0
     setup = None
-    previous = None
+    first = True
     reset_edge = None
     for edge, (word, out) in enumerate(zip(inputs, outputs)):
         presetn, psel, penable = word & 1, (word >> 1) & 1, (word >> 2) & 1
         if not presetn:
             aborted += setup is not None
-            setup = previous = None
+            setup = None
+            first = True
             reset_edge = edge
             continue
         if psel and not penable:
@@ -67,21 +69,26 @@ def transfers(folder):
                 kind = "write"
             else:
                 kind = "table read" if address == TABLE_DATA else "read"
-            fresh = reset_edge is not None and setup - reset_edge <= RESET_EDGES
-            found.append(Transfer(kind, setup, edge, previous, fresh))
-            # A refusal by the reset flag never reaches the clk side.
-            if edge - setup >= 4:
-                previous = edge
+            capture = setup if reset_edge is None else max(setup, reset_edge + RESET_EDGES + 1)
+            found.append(Transfer(kind, setup, edge, capture, first))
+            first = False
             setup = None
     return found, aborted
 
 
 # SYNCHRONIZER ARITHMETIC
 # The clk side answers at its third edge after the request rises or falls
-# (two synchronizer flops and the state register). The pclk side takes the
-# acknowledge into its synchronizer at its first edge after that, sees it one
-# edge later and registers PREADY at the next. START raises the request only
-# once the acknowledge of the transfer before has been seen low.
+# (two synchronizer flops and the acknowledge register). The pclk side takes
+# the acknowledge into its synchronizer at its first edge after that, sees it
+# one edge later and registers PREADY at the next. START raises the request
+# only once the acknowledge of the transfer before has been seen low.
+#
+# The acknowledge is cleared by presetn, and the first transfer after it is
+# counted from its capture edge. A clk-domain reset leaves the acknowledge
+# alone. A refusal by the reset flag in START never raises the request, and
+# the next transfer still waits for the older acknowledge. A refusal from
+# WAIT passes through FLAG and ends at least two edges after the request,
+# which falls with PREADY as it does for an OKAY transfer.
 def pclk_time(edge):
     return PCLK_HALF_PS * (2 * edge + 1)
 
@@ -100,15 +107,15 @@ def clk_edge_after(time, half, count):
     return half * (2 * (edge + count - 1) + 1)
 
 
-def predict(transfer, half):
-    """PREADY edge after the setup edge, and the edges START waits, for an OKAY transfer."""
-    request = transfer.setup + 1
-    if transfer.previous is not None:
-        fall = clk_edge_after(pclk_time(transfer.previous), half, 3)
+def predict(transfer, previous, half):
+    """PREADY edge after the setup edge of an OKAY transfer, and its request edge."""
+    request = transfer.capture + 1
+    if previous is not None:
+        fall = clk_edge_after(pclk_time(previous), half, 3)
         request = max(request, pclk_edge_after(fall) + 2)
     extra = TABLE_CYCLES if transfer.kind == "table read" else 0
     ack = clk_edge_after(pclk_time(request), half, 3 + extra)
-    return pclk_edge_after(ack) + 2 - transfer.setup, request - transfer.setup - 1
+    return pclk_edge_after(ack) + 2 - transfer.setup, request
 
 
 def spread(counts):
@@ -166,14 +173,18 @@ def main():
                 total[kind].update(counts)
                 row.append(spread(counts))
             print("".join(f"{text:{size}s}" for text, size in zip(row, width)) + str(aborted))
+            previous = None
             for transfer in found:
+                if transfer.first:
+                    previous = None
+                edges, request = predict(transfer, previous, half)
+                if transfer.ready > request:
+                    previous = transfer.ready
                 if transfer.kind == "error":
                     continue
                 if transfer.fresh:
                     fresh[transfer.edges] += 1
-                    continue
-                edges, wait = predict(transfer, half)
-                waits[wait] += 1
+                waits[request - transfer.capture - 1] += 1
                 if edges != transfer.edges:
                     missed.append(f"{folder.name} setup edge {transfer.setup}: {transfer.edges}, arithmetic {edges}")
         print("".join(f"{text:{size}s}" for text, size in zip(["all"] + [spread(total[kind]) for kind in KINDS], width)))
@@ -181,7 +192,7 @@ def main():
             print(f"  {kind:20s}{shares(total[kind])}")
         print(f"  {'first after presetn':20s}{spread(fresh)} (OKAY, set up while the presetn synchronizer holds reset)")
         checked = sum(waits.values())
-        print(f"  synchronizer arithmetic gives the PREADY edge of {checked - len(missed)} of {checked} other OKAY transfers;"
+        print(f"  synchronizer arithmetic gives the PREADY edge of {checked - len(missed)} of {checked} OKAY transfers;"
               f" START waited for the old acknowledge in {checked - waits[0]}")
         for line in missed[:10]:
             print(f"  differs: {line}")

@@ -24,6 +24,7 @@ class Cell:
         self.sequential = False
         self.flop = False
         self.macro = False
+        self.clock_gate = False
         self.async_pins = {}     # pin -> inactive level
         self.clock_pins = set()
         self.scan_pins = set()
@@ -113,6 +114,7 @@ def read_liberty(paths):
                         cell.clock_pins.update(re.findall(r'[A-Za-z_]\w*', value))
                 elif key == 'clock_gating_integrated_cell':
                     cell.sequential = True
+                    cell.clock_gate = True
         if stack:
             raise CheckError(f'{path}: unbalanced braces at the end')
     return cells
@@ -401,6 +403,48 @@ class Design:
         (kind, item, _), inverted = self.source(self.net(instance, pins[0]))
         return item if kind == 'port' and not inverted else None
 
+    def clock_domain(self, instance):
+        """Clock port behind buffers, inverters and clock gates, else None."""
+        for _ in range(16):
+            pins = sorted(self.cells[instance.cell].clock_pins)
+            if len(pins) != 1:
+                return None
+            (kind, item, _), inverted = self.source(self.net(instance, pins[0]))
+            if kind == 'port' and not inverted:
+                return item
+            if kind != 'cell' or not self.cells[item.cell].clock_gate:
+                return None
+            instance = item
+        return None
+
+    def fan_in(self, net, limit):
+        """Ports and registers that reach a net through logic."""
+        found = set()
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen or current.startswith("1'b"):
+                continue
+            seen.add(current)
+            if len(seen) > limit:
+                raise CheckError(f'fan-in cone of {net} larger than {limit} nets')
+            driver = self.drivers.get(current)
+            if driver is None:
+                found.add(f'undriven net {current}')
+                continue
+            kind, item, _ = driver
+            if kind == 'alias':
+                pending.append(item)
+            elif kind == 'port':
+                found.add(f'port {item}')
+            elif kind == 'cell' and self.kind(item) == 'sequential':
+                found.add(item.name)
+            elif kind == 'cell' and self.kind(item) != 'tie':
+                for pin in self.cells[item.cell].inputs():
+                    pending.extend(item.pins.get(pin, []))
+        return found
+
 
 def matches(name, pattern):
     if pattern.endswith('.'):
@@ -485,6 +529,18 @@ def check_macro_enables(design, pins, limit):
 
 # RESET SYNCHRONIZERS
 
+# Registers cleared by the reset of the other clock. Each reaches logic only
+# through the two-flop synchronizers named with it.
+CROSSED_RESETS = [
+    ('u_bridge.reset_flag_n', 'pclk', 'clk',
+     [('u_bridge.u_flag_sync.', 'pclk'), ('u_bridge.u_open_sync.', 'clk')],
+     'the clk-domain reset sets the flag at once, and each side reads it through its own synchronizer'),
+    ('u_bridge.ack', 'clk', 'pclk',
+     [('u_bridge.u_ack_sync.', 'pclk')],
+     'the acknowledge must outlive a clk-domain reset, and only its pclk synchronizer reads it'),
+]
+
+
 def data_source(design, register):
     net = design.net(register, 'D')
     if net is None:
@@ -492,70 +548,171 @@ def data_source(design, register):
     return design.source(net)
 
 
-def check_reset_sync(design, clk_sync, rst_port, clk_port, flag, flag_sync, pclk_port, limit):
-    failures = []
+class Resets:
+    """Which clock's reset reaches each asynchronous pin."""
 
-    # CLK-DOMAIN RESET SYNCHRONIZER
+    def __init__(self, design, syncs, ports, test_port, limit):
+        self.design = design
+        self.syncs = syncs       # clock -> register pattern of its reset synchronizer
+        self.ports = ports       # clock -> reset port
+        self.test_port = test_port
+        self.limit = limit
+        self.cache = {}
+
+    def domain(self, net):
+        """Clock of the reset on a net, or a problem."""
+        if net not in self.cache:
+            clocks = set()
+            others = []
+            for source in sorted(self.design.fan_in(net, self.limit)):
+                owners = [clock for clock in self.syncs
+                          if source == f'port {self.ports[clock]}' or matches(source, self.syncs[clock])]
+                if owners:
+                    clocks.update(owners)
+                elif source != f'port {self.test_port}':
+                    others.append(source)
+            if others:
+                self.cache[net] = (None, f'on {net}, reached from {", ".join(others[:3])}')
+            elif not clocks:
+                self.cache[net] = (None, f'on {net}, reached from neither reset')
+            elif len(clocks) > 1:
+                self.cache[net] = (None, f'on {net}, reached from both resets')
+            else:
+                self.cache[net] = (clocks.pop(), None)
+        return self.cache[net]
+
+    def clearing(self, register):
+        """Clocks of the resets on the asynchronous pins of a register, with problems."""
+        clocks = set()
+        problems = []
+        for pin, inactive in sorted(self.design.cells[register.cell].async_pins.items()):
+            net = self.design.net(register, pin)
+            if net is None:
+                problems.append(f'{pin} unconnected')
+                continue
+            value = self.design.constant(net)
+            if value is not None:
+                if value != inactive:
+                    problems.append(f'{pin} tied active ({value})')
+                continue
+            clock, problem = self.domain(net)
+            if problem:
+                problems.append(f'{pin}: {problem}')
+            else:
+                clocks.add(clock)
+        return clocks, problems
+
+
+def cleared_by(clocks):
+    if not clocks:
+        return 'has no asynchronous clear'
+    return f'is cleared by the {" and ".join(sorted(clocks))} reset'
+
+
+def check_clk_sync(design, clk_sync, rst_port, clk_port):
+    failures = []
     stages = registers_under(design, clk_sync)
     if len(stages) != 2:
-        failures.append(f'{clk_sync}: {len(stages)} registers, expected 2')
-    else:
-        first = second = None
-        for stage in stages:
-            (kind, item, _), inverted = data_source(design, stage)
-            if kind == 'port' and item == rst_port and not inverted:
-                first = stage
-        for stage in stages:
-            (kind, item, _), inverted = data_source(design, stage)
-            if first is not None and kind == 'cell' and item is first and not inverted:
-                second = stage
-        if first is None:
-            failures.append(f'{clk_sync}: no stage takes port {rst_port} on D')
-        if second is None:
-            failures.append(f'{clk_sync}: no stage takes the first stage on D')
-        for stage in stages:
-            problems = design.async_state(stage)
-            clock = design.clock_port(stage)
-            if clock != clk_port:
-                problems.append(f'clocked from {clock or "logic"}, not {clk_port}')
-            print(f'{stage.name:48s} {stage.cell:18s} {"; ".join(problems) or "no asynchronous clear, clocked by " + clk_port}')
+        return [f'{clk_sync}: {len(stages)} registers, expected 2']
+    first = second = None
+    for stage in stages:
+        (kind, item, _), inverted = data_source(design, stage)
+        if kind == 'port' and item == rst_port and not inverted:
+            first = stage
+    for stage in stages:
+        (kind, item, _), inverted = data_source(design, stage)
+        if first is not None and kind == 'cell' and item is first and not inverted:
+            second = stage
+    if first is None:
+        failures.append(f'{clk_sync}: no stage takes port {rst_port} on D')
+    if second is None:
+        failures.append(f'{clk_sync}: no stage takes the first stage on D')
+    for stage in stages:
+        problems = design.async_state(stage)
+        clock = design.clock_port(stage)
+        if clock != clk_port:
+            problems.append(f'clocked from {clock or "logic"}, not {clk_port}')
+        print(f'{stage.name:48s} {stage.cell:18s} {"; ".join(problems) or "no asynchronous clear, clocked by " + clk_port}')
+        failures.extend(f'{stage.name}: {problem}' for problem in problems)
+    return failures
+
+
+def check_reset_domains(design, resets, named):
+    """Every asynchronous clear comes from the reset of the register's own clock, except on the named registers."""
+    failures = []
+    counts = {}
+    for register in design.netlist.instances:
+        cell = design.cells[register.cell]
+        if not cell.sequential or not cell.async_pins or any(matches(register.name, name) for name in named):
+            continue
+        clocks, problems = resets.clearing(register)
+        if not clocks and not problems:
+            continue
+        clock = design.clock_domain(register)
+        if clock not in resets.syncs:
+            problems.append(f'clocked from {clock or "logic"}')
+        elif clocks - {clock}:
+            problems.append(f'clocked by {clock} and cleared by the {" and ".join(sorted(clocks))} reset')
+        else:
+            counts[clock] = counts.get(clock, 0) + 1
+        failures.extend(f'{register.name}: {problem}' for problem in problems)
+    print('registers cleared by the reset of their own clock: '
+          + ', '.join(f'{counts.get(clock, 0)} on {clock}' for clock in sorted(resets.syncs)))
+    return failures
+
+
+def check_crossed_reset(design, resets, name, clock, reset_clock, syncs, reason, limit):
+    """A register cleared by the other reset, read only through its synchronizers."""
+    failures = []
+    registers = registers_under(design, name)
+    if len(registers) != 1:
+        return [f'{name}: {len(registers)} registers, expected 1']
+    register = registers[0]
+    registered_clock = design.clock_port(register)
+    if registered_clock != clock:
+        failures.append(f'{register.name} is clocked from {registered_clock or "logic"}, not {clock}')
+    clocks, problems = resets.clearing(register)
+    failures.extend(f'{register.name}: {problem}' for problem in problems)
+    if not problems and clocks != {reset_clock}:
+        failures.append(f'{register.name} {cleared_by(clocks)}, expected the {reset_clock} reset')
+
+    # SYNCHRONIZER STAGES
+    allowed = {id(register)}
+    stages = []
+    for pattern, sync_clock in syncs:
+        found = registers_under(design, pattern)
+        if len(found) != 2:
+            failures.append(f'{pattern}: {len(found)} registers, expected 2')
+            continue
+        meta = None
+        for stage in found:
+            (kind, item, _), _ = data_source(design, stage)
+            if kind == 'cell' and item is register:
+                meta = stage
+        if meta is None:
+            failures.append(f'{pattern}: no stage takes {name} on D through buffers or inverters')
+        else:
+            allowed.add(id(meta))
+            last = [stage for stage in found if stage is not meta][0]
+            (kind, item, _), _ = data_source(design, last)
+            if not (kind == 'cell' and item is meta):
+                failures.append(f'{last.name} takes D from {getattr(item, "name", item)}, not from {meta.name}')
+        for stage in found:
+            stage_clock = design.clock_port(stage)
+            if stage_clock != sync_clock:
+                failures.append(f'{stage.name} is clocked from {stage_clock or "logic"}, not {sync_clock}')
+            stage_clocks, problems = resets.clearing(stage)
             failures.extend(f'{stage.name}: {problem}' for problem in problems)
+            if not problems and stage_clocks != {sync_clock}:
+                failures.append(f'{stage.name} {cleared_by(stage_clocks)}, expected the {sync_clock} reset')
+            stages.append((stage, stage_clock))
 
-    # APB-SIDE RESET FLAG
-    flags = registers_under(design, flag)
-    syncs = registers_under(design, flag_sync)
-    if len(flags) != 1:
-        failures.append(f'{flag}: {len(flags)} registers, expected 1')
-    if len(syncs) != 2:
-        failures.append(f'{flag_sync}: {len(syncs)} registers, expected 2')
-    if len(flags) != 1 or len(syncs) != 2:
-        return failures
-    flag_register = flags[0]
-
-    meta = None
-    for stage in syncs:
-        (kind, item, _), _ = data_source(design, stage)
-        if kind == 'cell' and item is flag_register:
-            meta = stage
-    last = [stage for stage in syncs if stage is not meta]
-    if meta is None:
-        failures.append(f'{flag_sync}: no stage takes the flag on D through buffers or inverters')
-    elif last:
-        (kind, item, _), _ = data_source(design, last[0])
-        if not (kind == 'cell' and item is meta):
-            failures.append(f'{last[0].name} takes D from {getattr(item, "name", item)}, not from {meta.name}')
-    for register in [flag_register] + syncs:
-        clock = design.clock_port(register)
-        if clock != pclk_port:
-            failures.append(f'{register.name} is clocked from {clock or "logic"}, not {pclk_port}')
-
-    # Every register or port reached from the flag through logic must be its
-    # own input or the first synchronizer stage. Scan data inputs are left
-    # out, because they are selected only in shift mode.
-    allowed = {id(flag_register)} | ({id(meta)} if meta is not None else set())
+    # FAN-OUT
+    # Every register or port reached through logic must be the register's
+    # own input or the first stage of one of its synchronizers. Scan data
+    # inputs are left out, because they are selected only in shift mode.
     reached = []
-    pending = [net for pin in design.cells[flag_register.cell].outputs()
-               for net in flag_register.pins.get(pin, [])]
+    pending = [net for pin in design.cells[register.cell].outputs() for net in register.pins.get(pin, [])]
     seen = set()
     while pending:
         net = pending.pop()
@@ -563,26 +720,44 @@ def check_reset_sync(design, clk_sync, rst_port, clk_port, flag, flag_sync, pclk
             continue
         seen.add(net)
         if len(seen) > limit:
-            failures.append(f'fan-out cone of {flag_register.name} larger than {limit} nets')
+            failures.append(f'fan-out cone of {register.name} larger than {limit} nets')
             break
         for kind, item, pin in design.loads.get(net, []):
             if kind == 'alias':
                 pending.append(item)
             elif kind == 'port':
                 reached.append(f'port {item}')
-                failures.append(f'{flag_register.name} reaches port {item}')
+                failures.append(f'{register.name} reaches port {item}')
             elif design.kind(item) == 'sequential' and pin in design.cells[item.cell].scan_pins:
                 reached.append(f'{item.name}.{pin} (scan)')
             elif design.kind(item) == 'sequential':
                 reached.append(f'{item.name}.{pin}')
                 if id(item) not in allowed or pin != 'D':
-                    failures.append(f'{flag_register.name} reaches {item.name}.{pin} without the synchronizer')
+                    failures.append(f'{register.name} reaches {item.name}.{pin} without the synchronizer')
             else:
                 for output in design.cells[item.cell].outputs():
                     pending.extend(item.pins.get(output, []))
-    print(f'{flag_register.name:48s} {flag_register.cell:18s} reaches {", ".join(sorted(reached)) or "nothing"}')
-    for stage in syncs:
-        print(f'{stage.name:48s} {stage.cell:18s} clocked by {design.clock_port(stage) or "logic"}')
+    print(f'{register.name:48s} {register.cell:18s} clocked by {clock}, cleared by the {reset_clock} reset: {reason}')
+    print(f'{"":48s} {"":18s} reaches {", ".join(sorted(reached)) or "nothing"}')
+    for stage, stage_clock in stages:
+        print(f'{stage.name:48s} {stage.cell:18s} clocked by {stage_clock or "logic"}')
+    return failures
+
+
+def check_reset_sync(design, clk_sync, pclk_sync, limit):
+    failures = []
+
+    # CLK-DOMAIN RESET SYNCHRONIZER
+    failures.extend(check_clk_sync(design, clk_sync, 'rst_n', 'clk'))
+
+    # RESET DOMAINS
+    resets = Resets(design, {'clk': clk_sync, 'pclk': pclk_sync}, {'clk': 'rst_n', 'pclk': 'presetn'},
+                    'test_mode', limit)
+    failures.extend(check_reset_domains(design, resets, [entry[0] for entry in CROSSED_RESETS]))
+
+    # REGISTERS CLEARED BY THE OTHER RESET
+    for name, clock, reset_clock, syncs, reason in CROSSED_RESETS:
+        failures.extend(check_crossed_reset(design, resets, name, clock, reset_clock, syncs, reason, limit))
     return failures
 
 
@@ -596,8 +771,7 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--pins', nargs='+', default=['A_MEN', 'A_WEN', 'B_MEN', 'B_WEN'])
     parser.add_argument('--clk-sync', default='u_clk_reset.')
-    parser.add_argument('--flag', default='u_bridge.reset_flag_n')
-    parser.add_argument('--flag-sync', default='u_bridge.u_flag_sync.')
+    parser.add_argument('--pclk-sync', default='u_pclk_reset.')
     parser.add_argument('--cone-limit', type=int, default=20000)
     arguments = parser.parse_args()
 
@@ -607,8 +781,7 @@ def main():
         if arguments.check == 'macro-enables':
             failures = check_macro_enables(design, arguments.pins, arguments.cone_limit)
         else:
-            failures = check_reset_sync(design, arguments.clk_sync, 'rst_n', 'clk', arguments.flag,
-                                        arguments.flag_sync, 'pclk', arguments.cone_limit)
+            failures = check_reset_sync(design, arguments.clk_sync, arguments.pclk_sync, arguments.cone_limit)
     except (CheckError, OSError) as error:
         print(f'{arguments.check}: ERROR {error}')
         return 2

@@ -13,11 +13,11 @@ gds = "build/fill/base/dhulera_dpd.gds"  # the final GDS with the block's fill
 patch = "tests/faults/bridge_early_release.patch"
 fails = "bench"
 
-# No port timing brings the acknowledge and the flag to the wait state at
-# one pclk edge, so the bridge proof, with both synchronizers free, stands
-# in for a bench case.
+# The bridge proof, with both synchronizers free, is the check for this
+# fault, because it also covers an acknowledge and a reset flag seen at one
+# pclk edge. The bench sees only the refusals that come one pclk edge early.
 [[fault]]
-name = "bridge_ack_priority"
-patch = "tests/faults/bridge_ack_priority.patch"
+name = "bridge_flag_priority"
+patch = "tests/faults/bridge_flag_priority.patch"
 command = "make bridge-proof"
-says = "bridge-proof: the reset flag does not end the transfer with PSLVERR"
+says = "bridge-proof: a transfer is refused outside APB_START and APB_FLAG"

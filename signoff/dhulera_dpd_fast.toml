@@ -69,7 +69,19 @@ reason = "clk-domain reset, sampled by a two-flop synchronizer so that it is ass
 scheme = "other"
 from = ["u_clk_reset.stage2"]
 to = ["u_bridge.reset_flag_n"]
-reason = "the clk-domain reset sets the APB side's reset flag asynchronously; the flag reaches pclk logic only through the two-flop synchronizer u_bridge.u_flag_sync, which the project's reset-structure check holds"
+reason = "the clk-domain reset sets the APB side's reset flag asynchronously; the flag reaches logic only through the two-flop synchronizers u_bridge.u_flag_sync (pclk) and u_bridge.u_open_sync (clk), which the project's reset-structure check holds"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.reset_flag_n"]
+to = ["u_bridge.u_open_sync.meta"]
+reason = "the released reset flag enters the clk domain through a two-flop synchronizer, so that after its reset the clk side takes no request until the APB side has seen that reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_pclk_reset.stage2"]
+to = ["u_bridge.ack"]
+reason = "the APB-side reset clears the acknowledge asynchronously, because the acknowledge must outlive a clk-domain reset; it reaches pclk logic only through the two-flop synchronizer u_bridge.u_ack_sync, which the project's reset-structure check holds, and the SDC bounds the path like every pclk to clk crossing"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,12 +102,12 @@ patch = "tests/faults/bridge_early_release.patch"
 build = "make fast-src"
 fails = "bench"
 
-# No port timing brings the acknowledge and the flag to the wait state at
-# one pclk edge, so the bridge proof, with both synchronizers free, stands
-# in for a bench case.
+# The bridge proof, with both synchronizers free, is the check for this
+# fault, because it also covers an acknowledge and a reset flag seen at one
+# pclk edge. The bench sees only the refusals that come one pclk edge early.
 [[fault]]
-name = "bridge_ack_priority"
-patch = "tests/faults/bridge_ack_priority.patch"
+name = "bridge_flag_priority"
+patch = "tests/faults/bridge_flag_priority.patch"
 build = "make fast-src"
 command = "make fast-bridge-proof"
-says = "bridge-proof: the reset flag does not end the transfer with PSLVERR"
+says = "bridge-proof: a transfer is refused outside APB_START and APB_FLAG"
