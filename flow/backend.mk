@@ -46,8 +46,8 @@ CLOCK_ECO_BESIDE = 0
 CLOCK_ECO_PASSES = 1
 CLOCK_ECO_GATED_LEAVES = 1
 CLOCK_ECO_REFERENCE    = 0
-# A gated branch late by more than this moves its gate up one tree level in
-# the first pass. 0 leaves late branches as they are.
+# A leaf buffer late by more than this moves up one tree level in the first
+# pass. Clock gates stay where they are. 0 leaves late leaves as they are.
 CLOCK_ECO_LATE         = 0
 # Corners of the clock ECO's session, where they differ from ROUTE_CORNERS.
 CLOCK_ECO_CORNERS      =

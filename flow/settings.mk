@@ -20,9 +20,10 @@ FLOW_THREADS  = 4
 CORE_UTILIZATION = 52
 CORE_WIDTH_RATIO = 2
 DIE_MARGIN       = 10
-# A level that keeps a released outline gives core and die in um.
-FIXED_CORE       =
-FIXED_DIE        =
+# The released core and die in um. A later layout keeps them, so the block
+# drops into the same slot with the same pins.
+FIXED_CORE       = 2403.84 1202.04
+FIXED_DIE        = 2446.08 1223.04
 SITE_NAME        = CoreSite
 MACRO_MASTER     = RM_IHPSG13_2P_256x32_c2_bm_bist
 MACRO_GAP        = 25
