@@ -228,16 +228,19 @@ Where requests meet
    * - ``presetn`` during a transfer
      - The APB side forgets the transfer and the acknowledge is cleared.
        If the clk side's first synchronizer flop had sampled the request,
-       the access is performed there once; otherwise not at all.
+       the access is performed there once; otherwise not at all. A
+       TABLE_DATA read that completes after ``presetn`` has withdrawn its
+       request raises no acknowledge.
    * - An APB transfer in the first cycle after ``presetn`` ends
      - Captured at the first edge at which the APB side is out of reset
-       (the second pclk edge after ``presetn`` is seen high), setup phase
-       or access phase alike. Performed normally if the clk domain left
-       reset before that edge. A ``rst_n`` pulse while ``presetn`` is low
-       changes nothing here.
-   * - ``presetn`` released while the clk domain is in reset
+       (A, the second pclk edge after ``presetn`` is seen high), setup
+       phase or access phase alike. Performed normally if the clk domain
+       left reset before the edge A - 1. A ``rst_n`` pulse that ends
+       before then while ``presetn`` is low changes nothing here.
+   * - ``presetn`` released while the clk domain is in reset, or the clk
+       domain leaving reset at A - 1 or later
      - Transfers end as in "Transfers around a clk-domain reset", with Pb
-       taken as the first edge at which the APB side runs.
+       taken as A.
    * - A sample or observation in the first cycle after ``rst_n`` ends
      - Processed normally from the first edge at which the clk domain
        works (edge u + 2, see the design specification). Samples offered
@@ -288,10 +291,15 @@ While the clk domain is in reset, the bridge's reset flag is set
 asynchronously on the APB side and holds itself across pclk edges. We count
 pclk edges from Pb, the first pclk edge after the clk domain enters reset,
 and Pe, the first pclk edge after it leaves reset. The flag's synchronizer
-takes the flag at Pb, and the APB state machine sees it from Pb + 2. The
-flag is released at E, the first edge from the later of Pb + 2 and Pe at
-which the request is low, and the state machine sees it up to E + 2. The
-acknowledge is not cleared by the clk-domain reset.
+takes the flag at Pb, and the APB state machine sees it from Pb + 2. At
+each edge at which it sees the flag with the request low, the APB side
+tries to release the flag, unless it tried at one of the two edges before,
+whose flag it would still be seeing. A try takes effect only once the clk
+domain has left reset. The flag is released at E, the edge of the first
+try that takes effect, and the state machine sees it up to E + 2. E is
+therefore the later of Pb + 2 and Pe or up to two edges after it, and
+later while a request is still high. The acknowledge is not cleared by the
+clk-domain reset.
 
 Each transfer is keyed by s, the pclk edge at which it leaves the start
 state: m + 1 for a transfer captured at m, or later when its request waits
@@ -330,12 +338,17 @@ Pb + 3 are refused, and the first normal one is captured at Pb + 4. A
 transfer refused from its wait state moves E to Pb + 4, since its request
 falls at Pb + 3.
 
-When the APB side leaves its own reset while the clk domain is still in
-reset, the same table holds with Pb taken as the first pclk edge at which
-the APB side runs, the second after ``presetn`` is seen high. If the clk
-domain has left reset before that edge, the flag is released while
-``presetn`` is low, as long as ``pclk`` runs, and every transfer after
-``presetn`` is performed normally.
+While the APB side is in reset, the flag is released at every pclk edge
+at which the clk domain is out of reset, as long as ``pclk`` runs. Let A be
+the first pclk edge at which the APB side runs, the second after
+``presetn`` is seen high. If the clk domain has left reset before the edge
+A - 1, every transfer after ``presetn`` is performed normally. Otherwise the
+same table holds with Pb taken as A.
+
+A second clk-domain reset that starts while the flag of the first is still
+seen, or just after its release, is handled as a reset of its own, with
+its own Pb and E. A transfer around it is refused or performed, never
+both.
 
 An acknowledge raised just before the reset and the flag can be seen at the
 same pclk edge. The acknowledge then wins and the transfer ends as

@@ -428,20 +428,24 @@ handle a clk-domain reset as follows:
 
 - The acknowledge is reset by ``presetn`` alone, so a transfer that the clk
   side performed just before its reset still ends with its data and error.
+  A table read that finishes after ``presetn`` has withdrawn its request
+  raises no acknowledge.
 - A waiting transfer that sees the synchronized flag and no acknowledge
   waits one more pclk edge, because an acknowledge raised just before the
   reset can resolve one edge after the flag. Without it the transfer ends
   with PSLVERR, and nothing has been performed. A transfer that has not
   raised its request yet ends with PSLVERR at once.
 - The APB side releases the flag once it has seen it and its request is
-  low, and at once while ``presetn`` holds it in reset.
+  low, and at once while ``presetn`` holds it in reset. After a try it
+  waits two edges, since its synchronizer still shows the old flag then and
+  a second clk-domain reset must not be released unseen.
 - After its own reset the clk side takes no request until it has seen the
   request low and the released flag, so a request raised before the APB
   side saw the reset is never performed, and no transfer is performed
   twice.
 
 The clk side sees the released flag within three clk edges, while the APB
-side raises no new request until three pclk edges after the release, so
+side raises no new request until two pclk edges after the release, so
 ``clk`` must be faster than ``pclk``. The interface specification gives the
 landing rules and the cycle counts.
 

@@ -232,24 +232,23 @@ transfer at Pb + 3 is refused by the design and performed by a flag
 released at the first pclk edge after the reset, at every phase. The cases
 are made by the model at 7.2727 ns for the base and the second revision and
 at 6.25 ns in the copies of the speed grade and the metal-only revision.
-On the bridge as released, ``reset_clk`` fails at the power-up write (pclk
-edge 9), ``reset_apb`` at its power-up write (edge 22), and
-``reset_phase`` at edge 1,362, where a write performed just before a
-three-edge reset ended with PSLVERR.
 
 ``make refusal-window`` checks the start-edge rule of the interface
-specification against the model. It runs 33,120 single transfers around a
-clk-domain reset (register and table reads and writes, and a table read
-behind a write, resets of 1 to 30 clk edges, 24 phases, both clk periods)
-and 7,488 register transfers after ``presetn`` released from 20 clk periods
-before the end of a clk-domain reset to 8 after it. It fails on any outcome
-outside the rule, on a transfer performed twice, performed and ended with
-PSLVERR, or ended OKAY without being performed, and on a model error.
-``make refusal-window-fault`` checks a window that ends one edge late and
-must fail. The model's own tests (``make model-test``) add a write
-performed just before a one-edge reset, which must end OKAY, the first
-write after ``presetn`` at three lags and six setup cycles, and a write
-captured at Pb at eight phases and both periods, which must be refused.
+specification against the model in 56,160 trials. It runs 33,120 single
+transfers around a clk-domain reset (register and table reads and writes,
+and a table read behind a write, resets of 1 to 30 clk edges, 24 phases,
+both clk periods) and 7,488 register transfers after ``presetn`` released
+from 20 clk periods before the end of a clk-domain reset to 8 after it. It
+fails on any outcome outside the rule, on a transfer performed twice,
+performed and ended with PSLVERR, or ended OKAY without being performed,
+and on a model error. A third part, 15,552 register and table writes around
+a second one-edge reset 2 to 19 clk edges after a first of 1 or 3 edges, is
+held to the last three conditions alone. ``make refusal-window-fault``
+checks a window that ends one edge late and must fail. The model's own
+tests (``make model-test``) add a write performed just before a one-edge
+reset, which must end OKAY, the first write after ``presetn`` at three lags
+and six setup cycles, and a write captured at Pb at eight phases and both
+periods, which must be refused.
 
 An acknowledge and the reset flag seen at one pclk edge, where the
 acknowledge must win, occur in ``reset_phase`` five times at 7.2727 ns and

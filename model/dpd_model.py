@@ -207,6 +207,7 @@ class Dut:
         self.prdata = 0
         self.ack_sync = (0, 0)
         self.flag_sync = (0, 0)
+        self.release_hold = (0, 0)
         self.presetn_sync = (0, 0)
 
     def presetn_change(self, presetn):
@@ -449,7 +450,8 @@ class Dut:
             elif edge == self.read_edge + 3:
                 self.read_hold = None if self.read_word is None else pack_gain(self.read_word)
                 self.error_hold = 0
-                self._acknowledge()
+                if seen:
+                    self._acknowledge()
                 self.bridge_state = DONE
         elif state == DONE:
             if not seen:
@@ -567,7 +569,9 @@ class Dut:
                             raise ModelError("an unloaded table word is read back over APB")
                         self.prdata = self.read_hold
                 self.apb_state = IDLE
-            release = flag_seen and not request
+            # a release is tried only on a flag sampled after the last try
+            release = flag_seen and not request and not any(self.release_hold)
+            self.release_hold = (release, self.release_hold[0])
             self.ack_sync = (self.ack, self.ack_sync[0])
             self.flag_sync = (self.flag, self.flag_sync[0])
         else:

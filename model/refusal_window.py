@@ -32,7 +32,7 @@ def first_pclk_after(harness, time_ps):
 
 
 def trial(job):
-    period, length, phase, kind, offset, lag = job
+    period, length, phase, kind, offset, lag, gap = job
     harness = Harness(error_width_from_package(), period_ns=period)
     dut = harness.dut
     performs = []
@@ -95,6 +95,11 @@ def trial(job):
     # reset start at a chosen phase of the clk edge against pclk
     edge = harness.clk_edge + 60 + phase
     harness.rst_low.update(range(edge, edge + length))
+    if gap is not None:
+        # a second one-edge reset gap clk edges after the first ends
+        edge += length + gap
+        length = 1
+        harness.rst_low.add(edge)
     begin = first_pclk_after(harness, harness.clk_time(edge + 1))
     if lag is not None:
         # presetn low from before the reset to lag clk periods after it
@@ -169,15 +174,21 @@ def main():
                         help="move the window's end by this many pclk edges (a deliberately wrong rule)")
     args = parser.parse_args()
     began = time.time()
-    jobs = [(period, length, phase, kind, offset, None)
+    jobs = [(period, length, phase, kind, offset, None, None)
             for period in PERIODS for length in LENGTHS for phase in range(PHASES)
             for kind in KINDS for offset in offsets(kind, length)]
     # presetn released from 20 clk periods before the clk domain leaves reset
     # to 8 after, transfers set up from the first edge the APB side runs
-    jobs += [(period, length, phase, kind, offset, lag)
+    jobs += [(period, length, phase, kind, offset, lag, None)
              for period in PERIODS for length in (1, 4, 30) for phase in range(0, PHASES, 3)
              for lag in range(-20, 9, 2) if length + lag >= 1
              for kind in KINDS[:2] for offset in range(9)]
+    # A second reset while the first one's flag is still seen or just
+    # released. Only the safe outcomes are checked here.
+    jobs += [(period, length, phase, kind, offset, None, gap)
+             for period in PERIODS for length in (1, 3) for phase in range(0, PHASES, 2)
+             for gap in range(2, 20) for kind in ("register write", "table write")
+             for offset in range(-4, 5)]
     counts = {}
     misses = []
     try:
@@ -190,9 +201,16 @@ def main():
                        "Pb + 1 to E + 1" if from_release <= 1 else "E + 2 on")
                 # PREADY edge: from Pb up to Pb + 1, else from the start edge
                 end = ("Pb %+d" % ready) if from_begin <= 0 and not early else ("s %+d" % delay)
+                if job[6] is not None:
+                    row, end = "two resets", ""
                 key = (job[0], row if job[5] is None else "presetn, " + row, seen, end)
                 counts[key] = counts.get(key, 0) + 1
-                allowed = {"performed"} if early else expected(job[3], from_begin, from_release, args.shift)
+                if job[6] is not None:
+                    allowed = {"performed", "refused"}
+                elif early:
+                    allowed = {"performed"}
+                else:
+                    allowed = expected(job[3], from_begin, from_release, args.shift)
                 if seen not in allowed:
                     misses.append((job, from_begin, from_release, seen))
     except ModelError as error:
@@ -201,7 +219,8 @@ def main():
     for key in sorted(counts):
         print(f"{key[0]:7.4f} ns  {key[1]:25s} {key[2]:20s} PREADY {key[3]:7s} {counts[key]:6d}")
     for job, from_begin, from_release, seen in misses[:10]:
-        print(f"refusal-window: {job[3]} at {job[0]} ns, reset of {job[1]} edges, phase {job[2]}, presetn lag {job[5]}: "
+        print(f"refusal-window: {job[3]} at {job[0]} ns, reset of {job[1]} edges, phase {job[2]}, "
+              f"presetn lag {job[5]}, second reset after {job[6]}: "
               f"starts at Pb {from_begin + 1:+d} (E {from_release + 1:+d}) and is {seen}")
     print(f"refusal-window: {len(jobs)} transfers, {len(misses)} outside the rule, {time.time() - began:.0f} s")
     if misses or len(jobs) == 0:

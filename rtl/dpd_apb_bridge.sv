@@ -43,6 +43,8 @@ module dpd_apb_bridge (
   logic        reset_flag_n;
   logic        reset_flag_n_s;
   logic        flag_s;
+  logic        flag_release;
+  logic [1:0]  release_hold;
   logic        capture;
   logic        load_prdata;
   logic        pclk_capture;
@@ -72,8 +74,20 @@ module dpd_apb_bridge (
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n)
       reset_flag_n <= 1'b0;
-    else if ((flag_s && !req) || !prst_n)
+    else if (flag_release || !prst_n)
       reset_flag_n <= 1'b1;
+  end
+
+  // A release is tried only on a flag sampled after the last try. The
+  // synchronizer shows the old flag for two more edges, and a second
+  // clk-domain reset in that time must not be released unseen.
+  assign flag_release = flag_s && !req && (release_hold == 2'b00);
+
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n)
+      release_hold <= 2'b00;
+    else
+      release_hold <= {release_hold[0], flag_release};
   end
 
   dpd_sync #(
@@ -253,13 +267,14 @@ module dpd_apb_bridge (
 
   // The acknowledge is reset by presetn alone. It outlives a clk-domain
   // reset, so a transfer performed just before that reset still ends OKAY
-  // with its held data.
+  // with its held data. A table read whose request presetn has withdrawn
+  // raises none, since the next transfer would take it.
   always_ff @(posedge clk or negedge prst_n) begin
     if (!prst_n)
       ack <= 1'b0;
     else if (reg_access && !reg_table_read)
       ack <= 1'b1;
-    else if (table_done)
+    else if (table_done && req_s)
       ack <= 1'b1;
     else if (!req_s && (clk_state != CLK_BUSY))
       ack <= 1'b0;
