@@ -451,9 +451,9 @@ gates with the base layers as released.
 Review of the bridge reset cases
 --------------------------------
 
-These findings concern the plan for release 2.2, which adds bench cases,
-a proof and faults for the APB bridge's handling of a clk-domain reset and
-changes no layout.
+These findings concern the plan that added bench cases, a proof and faults
+for the APB bridge's handling of a clk-domain reset without a change of
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -477,10 +477,9 @@ changes no layout.
        Software that retries on PSLVERR writes twice, and a retried
        TABLE_DATA write lands in the next bin.
      - high
-     - The interface specification states the outcome with its capture
-       edges, every transfer of the new case is read back, and the
-       integration notes list the behaviour as an erratum of every
-       released level.
+     - Every transfer of the new case is read back. The bridge is mended
+       in every level (B5 to B7): the clk side takes no request after its
+       reset until it has seen the request low and the released flag.
      - the short-reset part of the reset_phase case at both periods, and
        the refusal-window check of the model
    * - B2
@@ -509,6 +508,7 @@ changes no layout.
      - medium
      - A property proof of the bridge's APB side with both synchronizer
        outputs free checks the row, and its fault entry runs the proof.
+       Since the mend the acknowledge outlives the reset and wins (B7).
      - the bridge proof of every level and its fault entry
    * - B4
      - The second revision, the speed grade and the metal-only revision
@@ -519,6 +519,118 @@ changes no layout.
      - Their fault entries set ``build`` to ``make eco-src``, ``make
        fast-src`` and ``make fast-eco-src``.
      - the faults check of each level
+
+Review of the bridge mend
+-------------------------
+
+The bench cases of B1 and two further cases showed that the bridge could
+perform a transfer and end it with PSLVERR. The first table gives those
+faults and the mend. The mend was then reviewed once by reading and by
+simulation, by one reviewer with no part in it, against the requirements,
+the RTL, the model and the interface specification. The reviewer worked
+each case on a zero-delay copy of the bridge alone, driven with about 1.9
+million tagged transfers and random reset pulses of 0.1 ns to 1 us at both
+clk periods. The second table gives the reviewer's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B5
+     - Power-up with ``rst_n`` released 5 to 300 clk periods before
+       ``presetn``, or ``presetn`` low around a clk-domain reset. The flag
+       set by the reset is neither seen nor released while its
+       synchronizer is held by ``presetn``. A CTRL write of 0x44 set up one
+       or two cycles after ``presetn`` is performed and ends with PSLVERR,
+       and one set up three to five cycles after is refused, although the
+       clk domain left reset long before.
+     - high
+     - The flag is released while ``presetn`` holds the APB side in
+       reset.
+     - the power-up writes of reset_apb and reset_clk, the presetn part of
+       reset_apb, the presetn part of the refusal window
+   * - B6
+     - The cause of B1: after its reset the clk side takes the first
+       request that it sees after seeing the request low, before the APB
+       side has seen the reset. A TABLE_DATA read whose request waited for
+       the previous acknowledge and rose at Pb + 1 advances BIN and ends
+       with PSLVERR.
+     - high
+     - After its reset the clk side waits for the request low and for the
+       released flag, which it reads through a synchronizer of its own.
+       The flag is released one edge after the request is low.
+     - the writes captured at Pb and the table pairs of reset_phase, at
+       eight phases and both periods
+   * - B7
+     - A transfer performed up to about one pclk period before a
+       clk-domain reset: the reset clears the acknowledge before the APB
+       side samples it, and the flag ends the transfer with PSLVERR.
+     - high
+     - The acknowledge is reset by ``presetn`` alone. A waiting transfer
+       takes a seen acknowledge ahead of the flag, and on the flag alone
+       waits one edge (APB_FLAG) for an acknowledge that resolves late.
+     - the model test of a write just before a one-edge reset, the
+       same-edge acknowledge and flag in reset_phase, the bridge proof
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B8
+     - At 7.2727 ns a table read is accepted, a ``presetn`` pulse of 4.3 ns
+       withdraws its request, and the read finishes after the APB side
+       has left reset. The acknowledge, no longer cleared by the
+       clk-domain reset, stays high, and the next transfer (a CTRL read)
+       ends OKAY with the table word, never performed.
+     - high
+     - The acknowledge of a table read needs the request still high.
+     - the bridge stress check (``make bridge-stress``)
+   * - B9
+     - At 6.25 ns two ``rst_n`` pulses 45 to 80 ns apart. After the first
+       flag's release the synchronizer still shows it for two edges, the
+       second reset clears the flag again, and the APB side releases it
+       unseen. A TABLE_DATA write set up then is performed and ends with
+       PSLVERR.
+     - high
+     - After each try to release the flag the APB side waits two edges,
+       until its synchronizer shows a flag sampled after the try.
+     - the two-reset part of the refusal window, the bridge stress check
+   * - B10
+     - A TABLE_DATA read whose three clk edges are cut by ``rst_n`` has
+       stepped BIN at its first edge and ends with PSLVERR.
+     - medium
+     - None in the RTL. The reset clears TABLE_ADDR with its BIN step and
+       no data is returned, so nothing of the read remains at the ports.
+       The interface specification lists it as refused.
+     - the refusal window, whose table reads count as performed once
+       their data is held
+   * - B11
+     - The clk domain leaves reset between the edge at which the APB side
+       leaves its reset and the first capture edge A. The transfer
+       captured at A is refused, while the interface specification said
+       it was performed if the clk domain had left reset before A.
+     - medium
+     - The specification gives the bound as the edge A - 1, and the table
+       with Pb taken as A otherwise.
+     - the presetn part of the refusal window
+   * - B12
+     - The refusal window runs one reset per trial and moves ``presetn``
+       only at pclk edges, and the bridge proof leaves both synchronizer
+       outputs free, so neither reaches B8 or B9.
+     - medium
+     - A second reset in the refusal window for B9, and a randomized
+       check of the bridge alone with sub-cycle reset pulses for both.
+     - ``make refusal-window``, ``make bridge-stress``
 
 State
 -----
@@ -630,3 +742,34 @@ of the metal-only revision (``runs/fast_eco.rst``).
        released DEF; 83 spares used in 18 groups (the plan's 67 had no
        buffers between groups), the report gives each with its group and
        distance
+   * - B1
+     - closed: the bridge is mended in every level; a write captured at Pb
+       is refused and reads back unchanged at eight phases and both
+       periods, and none of the 48 transfers of the one-edge sweep is both
+       performed and refused
+   * - B2
+     - closed: the start edges replace the four-cycle figure and hold for
+       the model's refusal window; the early-release fault fails
+       reset_phase on every level's sign-off
+   * - B3
+     - closed: the bridge proof passes by k-induction on every level's
+       copy and fails on the flag-priority fault, which every level's
+       faults check catches; the acknowledge and the flag at one edge now
+       occur in reset_phase
+   * - B4
+     - closed: the later levels' fault entries remake their copies, and
+       each level's faults check catches both faults
+   * - B5, B6, B7
+     - closed: fixed in the RTL of every level; the released bridge fails
+       reset_clk, reset_apb and reset_phase, and the mended one passes
+   * - B8, B9
+     - closed: fixed in the RTL; the two-reset part of the refusal window
+       and the bridge stress check fail on the bridge without the fixes
+       and pass with them
+   * - B10
+     - open by choice: no trace remains at the ports, and the interface
+       specification states the outcome
+   * - B11
+     - closed: the specification states the bound at A - 1
+   * - B12
+     - closed: see B8 and B9

@@ -10,7 +10,7 @@ CI_OUT := $(BUILD)/ci
 # The speed grade goes through placement, its floorplan check and the early
 # sign-off on its placed design.
 CI_STEPS := ci-function ci-eco-function ci-fast-function ci-fast-eco-function refusal-window refusal-window-fault \
-            bridge-proof bridge-proof-fault survivors survivors-fault unit flow-place check-floorplan check-floorplan-fault check-supplies \
+            bridge-proof bridge-proof-fault bridge-stress bridge-stress-fault survivors survivors-fault unit flow-place check-floorplan check-floorplan-fault check-supplies \
             equivalence early checks checks-placed fast-place fast-check-floorplan fast-early \
             ci-fill handoff-released check-handoff-fault
 

@@ -25,7 +25,8 @@ signoff: flow-final eco-src leakage-layout leakage-gds leakage-synth fast-final 
 	$(MAKE) --no-print-directory fill-timing-fast-eco-check FILL_TIMING_SIGNOFF_fast_eco=$(SIGNOFF_FAST_ECO_OUT) || status=1; \
 	exit $$status
 
-signoff-scripts: check-floorplan check-supplies checks checks-placed clock-report bridge-proof refusal-window
+signoff-scripts: check-floorplan check-supplies checks checks-placed clock-report bridge-proof refusal-window \
+                 bridge-stress
 
 signoff-eco-scripts: leakage-equivalence leakage-clock-report leakage-clock-wires leakage-frozen-grid leakage-recurrence \
                      leakage-scan-shift eco-bridge-proof
