@@ -36,14 +36,17 @@ fast-eco-inputs:
 # cannot be reached. The router names such a pin, the spare is excluded and
 # the change planned again, until the route passes or SPARE_TRIES runs out.
 SPARE_TRIES = 40
+# A diode would be a new cell, so the router cures antennas of the changed
+# nets with metal bridges alone.
+SPARE_DRT_TOOL_ARGS = $(DRT_TOOL_ARGS) -bridge_antennas
 SPARE_ENV = ECO_OUT=$(FAST_ECO_DIR) SPARE_START=$(FAST_ECO_START) SPARE_EDITS=$(FAST_ECO_DIR)/plan/edits.txt \
-            SPARE_MAX_ROUTING_LAYER=$(SPARE_MAX_ROUTING_LAYER)
+            SPARE_MAX_ROUTING_LAYER=$(SPARE_MAX_ROUTING_LAYER) DRT_TOOL_ARGS="$(SPARE_DRT_TOOL_ARGS)"
 SPARE_LAYPNR = $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
 SPARE_SCRIPTS = flow/spare_plan.py flow/spare_edit.tcl flow/spare_keep.py flow/fill_windows.py flow/spare_route.tcl \
                 flow/common.tcl flow/backend.tcl
 SPARE_VARS = SPARE_REACH SPARE_BUFFER_REACH SPARE_MAX_FANOUT SPARE_TRIES MIN_ROUTING_LAYER SPARE_MAX_ROUTING_LAYER GRT_ADJUSTMENTS ROUTER_SETUP \
              SPARE_FROZEN_LAYERS SPARE_PIN_REACH \
-             DRT_END_ITER DRT_SEED DRT_TOOL_ARGS
+             DRT_END_ITER DRT_SEED DRT_TOOL_ARGS SPARE_DRT_TOOL_ARGS
 
 $(FAST_ECO_DIR)/route/inputs.sha256: fast-eco-inputs
 	@mkdir -p $(@D)
