@@ -36,6 +36,10 @@ fast-eco-inputs:
 # cannot be reached. The router names such a pin, the spare is excluded and
 # the change planned again, until the route passes or SPARE_TRIES runs out.
 SPARE_TRIES = 40
+# Spares left out from the start. spare_11_0's input on band 1's y_valid
+# made an antenna on the kept wires that neither a diode (a new cell) nor a
+# bridge (which drops a kept Metal4 wire) may cure.
+SPARE_EXCLUDED = spare_11_0
 # A diode would be a new cell, so the router cures antennas of the changed
 # nets with metal bridges alone.
 SPARE_DRT_TOOL_ARGS = $(DRT_TOOL_ARGS) -bridge_antennas
@@ -46,7 +50,7 @@ SPARE_SCRIPTS = flow/spare_plan.py flow/spare_edit.tcl flow/spare_keep.py flow/f
                 flow/common.tcl flow/backend.tcl
 SPARE_VARS = SPARE_REACH SPARE_BUFFER_REACH SPARE_MAX_FANOUT SPARE_TRIES MIN_ROUTING_LAYER SPARE_MAX_ROUTING_LAYER GRT_ADJUSTMENTS ROUTER_SETUP \
              SPARE_FROZEN_LAYERS SPARE_PIN_REACH \
-             DRT_END_ITER DRT_SEED DRT_TOOL_ARGS SPARE_DRT_TOOL_ARGS
+             DRT_END_ITER DRT_SEED DRT_TOOL_ARGS SPARE_DRT_TOOL_ARGS SPARE_EXCLUDED
 
 $(FAST_ECO_DIR)/route/inputs.sha256: fast-eco-inputs
 	@mkdir -p $(@D)
@@ -57,7 +61,7 @@ $(FAST_ECO_DIR)/route/inputs.sha256: fast-eco-inputs
 
 $(FAST_ECO_DIR)/route/$(TOP).def: $(FAST_ECO_DIR)/route/inputs.sha256
 	@rm -f $@ && mkdir -p $(FAST_ECO_DIR)/plan $(FAST_ECO_DIR)/edit
-	@start=$$(date +%s); : > $(FAST_ECO_DIR)/plan/excluded.txt; try=0; \
+	@start=$$(date +%s); printf '%s\n' $(SPARE_EXCLUDED) | sed '/^$$/d' > $(FAST_ECO_DIR)/plan/excluded.txt; try=0; \
 	while :; do \
 	  try=$$((try + 1)); \
 	  python3 flow/spare_plan.py --def $(FAST_ECO_START) --reach $(SPARE_REACH) --buffer-reach $(SPARE_BUFFER_REACH) \
