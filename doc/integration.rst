@@ -116,17 +116,17 @@ a functional ECO on the routed base:
        is set
    * - cells
      - spare gates tied off beside each accumulator
-     - spares take the step; 147 cells added (step gates that no spare
-       served, read-back, the ``CTRL[8]`` flip-flop, its enable buffers,
-       and 24 buffers on the recurrence's long wires)
+     - spares take the step; 134 cells added (90 step gates that no spare
+       served, 10 read-back gates, the ``CTRL[8]`` flip-flop, 29 buffers on
+       its enable, and 4 buffers on the recurrence's long wires)
    * - clock tree
      - 
      - the ``CTRL[8]`` flip-flop joins the leaf of the CTRL clock gate;
        every other clock wire is the base's
    * - scan
      - eight chains of 576 and 577 flip-flops
-     - the ``CTRL[8]`` flip-flop sits in chain 4 after
-       ``u_regs.table_addr[10]``
+     - the ``CTRL[8]`` flip-flop sits in chain 5 after
+       ``u_band1.u_tap0.u_acc.read_data_s3[20]``
 
 Software enables the step by setting ``CTRL[8]`` with a CTRL write that
 keeps the other enables as they are. The bit acts on every update whose
@@ -138,10 +138,9 @@ its identity value is 0 (review finding R12). Software that uses the step
 on a band whose memory tap should stay near 0 must allow for this pull of
 one LSB per update of a bin.
 
-In release 1.1 the second revision's recurrence keeps 0.649 ns at sign-off
-and 0.628 ns with the block's fill (release 1.0: 0.021 ns). Its own
-sign-off run, with the same limits and its frozen table against the base,
-is recorded beside the base's.
+The second revision's recurrence keeps 0.571 ns at sign-off and 0.534 ns
+with the block's fill. Its own sign-off run, with the same limits and its
+frozen table against the base, is recorded beside the base's.
 
 Speed grade
 -----------
@@ -151,7 +150,8 @@ with the second revision's function. It drops into the same slot: outline,
 pins and pin order, macro places, supply grid, port budgets in ns, scan and
 ``pclk`` are those of the released revisions, and sign-off's frozen check
 holds the outline, pins and pin order to the released base's final layout.
-The chip changes its ``clk`` source and nothing else.
+Apart from the insertion delay below, the chip changes its ``clk`` source
+and nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -163,26 +163,30 @@ The chip changes its ``clk`` source and nothing else.
      - 137.5 MHz (7.2727 ns)
      - 160 MHz (6.25 ns)
    * - mean clk insertion delay, slow / typ / fast
-     - 2.038 / 1.315 / 0.891 ns
-     - 2.110 / 1.365 / 0.942 ns
+     - 1.945 / 1.261 / 0.866 ns (base; the second revision within
+       0.005 ns)
+     - 2.118 / 1.369 / 0.934 ns
    * - mean pclk insertion delay, slow / typ / fast
-     - 2.065 / 1.312 / 0.897 ns
-     - 2.058 / 1.304 / 0.887 ns
+     - 1.956 / 1.242 / 0.844 ns (base; the second revision within
+       0.001 ns)
+     - 2.108 / 1.339 / 0.914 ns
    * - power at the workload
-     - 109.5 mW
-     - 125.3 mW
+     - 106.8 mW (base), 107.0 mW (second revision)
+     - 127.4 mW
    * - static IR drop, VDD
-     - 0.094%
-     - 0.104%
+     - 0.087% (base), 0.088% (second revision)
+     - 0.092%
 
 The insertion delays are the project's clock report on the final layouts.
-They stay within 0.1 ns of the released base's at every corner, so a chip
-clock tree balanced to the released views needs no change; the speed
-grade's own timing views give its exact figures. The functional
-constraints of the speed grade, ``dhulera_dpd_func.sdc`` in its hand-off
-folder, differ from the released ones only in the ``clk`` period, the scan ports'
-budget of a quarter period, and the bounds of one ``clk`` period on the
-crossings and resets.
+The speed grade's exceed the base's by 0.173 ns (``clk``) and 0.152 ns
+(``pclk``) at the slow corner and by 0.108 ns (``clk``) at the typical
+corner, more than the 0.1 ns that a chip clock tree balanced to the base's
+views allows. A chip that takes the speed grade checks its tree against
+the speed grade's own timing views, which give the exact figures. The
+functional constraints of the speed grade, ``dhulera_dpd_func.sdc`` in its
+hand-off folder, differ from the released ones only in the ``clk`` period,
+the scan ports' budget of a quarter period, and the bounds of one ``clk``
+period on the crossings and resets.
 
 APB transfers end at a fixed pclk edge at 160 MHz, where they could end at
 either of two at 137.5 MHz (interface specification, "APB transfers").
@@ -214,8 +218,8 @@ pins, the outline and the clock tree to the speed grade's final layout.
      - 0
      - 1
    * - mean clk insertion delay, slow / typ / fast
-     - 2.110 / 1.365 / 0.942 ns
-     - 2.110 / 1.366 / 0.942 ns
+     - 2.118 / 1.369 / 0.934 ns
+     - 2.118 / 1.369 / 0.934 ns
    * - masks that differ
      - 
      - Metal2, Metal3, Via1, Via2
@@ -230,9 +234,10 @@ differs only in the obstructions on Metal2 and Metal3, which follow the
 new routes. The block
 carries its own fill, so the chip keeps fill out of the block's outline on
 every layer below TopMetal2, as for the other levels. With that fill the
-revision keeps 0.127 ns of setup (the read data's bit 4 into the bridge's
-read hold register) and 0.131 ns of hold in sign-off's scale, against
-0.236 ns and 0.131 ns for the speed grade (``runs/release_2_1.rst``).
+revision's setup slack at the slow corner is -0.033 ns (band 0's learning
+multiplier, also the speed grade's worst path) and its hold slack 0.089 ns
+in sign-off's scale, against -0.022 ns and 0.089 ns for the speed grade
+(``runs/release_3_0.rst``).
 
 Scan
 ----
@@ -260,30 +265,31 @@ margin; the fill stage must run again after any later ECO.
      - density
      - kit's range
    * - Activ
-     - 35.67%
+     - 35.59%
      - 35% to 55%
    * - GatPoly
-     - 22.04%
+     - 22.00%
      - at least 15%
    * - Metal1 to Metal5
-     - 43.84%, 37.62%, 38.36%, 42.68%, 47.86%
+     - 43.88%, 37.65%, 38.53%, 43.04%, 48.29%
      - 35% to 60%
    * - TopMetal1
-     - 34.62%
+     - 35.66%
      - 25% to 70%
    * - TopMetal2
      - 0% (the chip's)
      - 25% to 70%
 
-These are the figures of the closing run of release 2.0. The second
-revision is within 0.3 points of them and the speed grade within 2.2
-(TopMetal1 36.79%); the table of every level is in ``runs/release_2_0.rst``.
-No window marker remains on a filled layer.
+These are the figures of the closing run of release 3.0. The second
+revision is within 0.2 points of them, and the speed grade and its
+metal-only revision within 0.4 (Metal5 47.91%); the figures of every level
+are in the status table of the README. No window marker remains on a
+filled layer.
 
 The block's timing views and SPEFs include the fill, extracted as grounded
 metal, which is the worse case against floating fill. With it, both
-revisions keep every setup and hold slack at 0.126 ns or more, in both
-modes at every corner (``runs/release_1_1.rst``):
+revisions keep every setup and hold slack above 0.1 ns, in both modes at
+every corner (``runs/release_3_0.rst``):
 
 .. list-table:: Worst slack with the block's fill, sign-off's scale
    :header-rows: 1
@@ -292,17 +298,17 @@ modes at every corner (``runs/release_1_1.rst``):
      - base
      - second revision
    * - setup, func, slow
-     - 0.468 ns
-     - 0.449 ns
+     - 0.452 ns
+     - 0.247 ns
    * - gain recurrence, func, slow
-     - 2.729 ns
-     - 0.628 ns
+     - 2.933 ns
+     - 0.534 ns
    * - hold, fast (both modes)
-     - 0.126 ns
-     - 0.126 ns
+     - 0.102 ns
+     - 0.102 ns
    * - recovery, func, slow
-     - 1.060 ns
-     - 1.051 ns
+     - 0.643 ns
+     - 0.646 ns
 
 Hand-off views
 --------------

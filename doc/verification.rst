@@ -274,6 +274,21 @@ induction passes; an error or an undecided result fails the target. ``make
 bridge-proof-fault`` runs it on a copy whose wait state ends the transfer
 with PSLVERR as soon as the flag is seen, which must fail.
 
+``make bridge-stress`` runs the bridge alone, with its synchronizers and
+reset synchronizers, against a stub of the register file. Each of eight
+runs (seeds 1 to 4 at both clk periods) takes 20,000 tagged transfers
+under random pulses of either reset from 0.1 ns to 1 us, with ``presetn``
+placed around table reads and pairs of ``rst_n`` pulses 40 to 90 ns apart.
+Every transfer must be performed at most once, never both performed and
+refused, never end OKAY unless performed, return its own data and error,
+and end within 64 pclk cycles, and the first transfer after ``presetn``
+must be performed once the clk domain has been out of reset before the
+edge A - 1. A run ends with PASS or with the first failing transfer.
+``make bridge-stress-fault`` runs the early-release fault, which must fail.
+The stub does not step BIN or refuse as the register file does, and the
+runs are zero-delay at a fixed phase, so a synchronizer that resolves late
+is left to the proof.
+
 Both bridge faults are ``[[fault]]`` entries of every level's sign-off, as
 patches in ``tests/faults/``. The early flag release (at the first pclk
 edge after the reset, without waiting for the flag to be seen and the

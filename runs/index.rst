@@ -270,3 +270,16 @@ reasoning.
      - 0
      - 703,641
      - fast_eco
+   * - release 3.0: the bridge mended, all four levels laid out again
+       (base in the released outline, second revision by its ECO, speed
+       grade anew, metal-only revision on its spares)
+     - GDS, whole sign-off of each level, timing with fill
+     - base 0.572, second revision 0.557, speed grade 0.195, metal-only
+       0.190 (sign-off); the speed grade -0.022 and the metal-only
+       revision -0.033 with fill
+     - 0
+     - 0.130, 0.127, 0.131, 0.131 (sign-off)
+     - 
+     - 0
+     - 696,835 (base)
+     - release_3_0

@@ -323,3 +323,14 @@ are recorded in ``runs/release_2_1.rst``. The four levels passed: 28, 29,
 29 and 29 checks in the closing run, 30, 31, 31 and 31 in the release
 runs. The first three kept the final DEFs and the recorded figures of
 release 2.0; the metal-only revision's final DEF is 226857726a50.
+
+Release 3.0
+-----------
+
+The closing run of release 3.0 (commit a8adaca, continued on 1a44450) is
+recorded in ``runs/release_3_0.rst``. All four levels were laid out again
+with the mended bridge and passed sign-off: 29, 30, 30 and 30 checks.
+Five own-script items stay pending (the second revision's skew, the
+speed grade's clock lead of one memory, timing with fill on the speed
+grade and the metal-only revision, and a pin name in the metal-only
+revision's checks).
