@@ -178,6 +178,28 @@ Hand-off
 ``make handoff handoff-reports`` on the closing build wrote and checked the
 four folders (check-handoff PASS, each summary with verdict PASS, 84 s).
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` from the project checkout on
+the closing build, one level at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict line
+     - time
+   * - base
+     - ``SIGNOFF PASS dhulera_dpd: 31 passed; not applicable: frozen, rebuilt, levels``
+     - 621 s
+   * - second revision
+     - ``SIGNOFF PASS dhulera_dpd_eco: 32 passed; not applicable: rebuilt, levels``
+     - 727 s
+
+The runs of the speed grade and the metal-only revision were still going
+when this record was written and are not recorded.
+
 What was not checked
 --------------------
 
