@@ -126,6 +126,12 @@ proc gated_sinks {gate} {
   return $sinks
 }
 
+# An inverter of the tree turns the clock over, so a sink moved across one
+# would take the opposite edge.
+proc inverting {inst} {
+  return [string match *_inv_* [[$inst getMaster] getName]]
+}
+
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
@@ -218,6 +224,7 @@ proc lift_clock_gates {corner limit {offsets {}}} {
     set old_net [$clock_input getNet]
     set net $old_net
     set target {}
+    set inversions 0
     for {set level 1} {$level <= $::env(GATE_LIFT_LEVELS)} {incr level} {
       if {$late < $limit + ($level - 1) * $::env(GATE_LIFT_STEP)} {
         break
@@ -226,9 +233,10 @@ proc lift_clock_gates {corner limit {offsets {}}} {
       if {$driver eq ""} {
         break
       }
+      incr inversions [inverting $driver]
       set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
       set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-      if {$loads < $::env(CTS_CLUSTER_SIZE)} {
+      if {$inversions % 2 == 0 && $loads < $::env(CTS_CLUSTER_SIZE)} {
         set target $net
         break
       }

@@ -31,11 +31,12 @@ set drc_report [file join $reports drc.rpt]
 # the next pass judges it again. A tree buffer that fed it alone is taken
 # out, so the net above keeps its number of loads. Only a tree buffer may
 # drive the net above: four leaves moved onto a clock gate's output made
-# its one remaining leaf 0.6 ns late. Clock gates stay where they are.
+# its one remaining leaf 0.6 ns late. Clock gates stay where they are, and
+# no leaf moves across an inverter.
 proc lift_input {iterm} {
   set old_net [$iterm getNet]
   set driver [tree_driver $old_net]
-  if {$driver eq ""} {
+  if {$driver eq "" || [inverting $driver]} {
     return ""
   }
   set parent [[$driver findITerm A] getNet]
