@@ -134,7 +134,8 @@ At most twelve runs of the bench, under 40 s together in Verilator.
      - ``rst_n`` alone at every phase of a register write and a table write;
        then a one-edge ``rst_n`` pulse with the bus idle and one transfer
        set up at each of the first six pclk edges after it, each read back,
-       at eight phases of the pulse against pclk
+       at eight phases of the pulse against pclk; a second pulse just after
+       the first one's flag release
      - R4, B1, B2
    * - ``+case=settings``
      - enables, steps and loop delay changed in mid-traffic; learner and
@@ -207,6 +208,12 @@ that was lost, shows at the ports.
   write followed at once by a TABLE_DATA read, the pair set up four to
   eight edges before Pb, so that the read's request waits for the write's
   acknowledge and rises from Pb - 1 to Pb + 1.
+- At the same eight phases, a one-edge reset with the bus idle whose flag
+  is released at E = Pb + 2, followed by a second one-edge reset that
+  enters the clk domain at one of seven clk edges around E. A CTRL write is
+  set up at E + 1 and followed by a STEP or TABLE_DATA write, and all three
+  are read back. Without the release wait (the flag released again before
+  the APB side has seen the second reset) the case fails at both periods.
 
 At both clk periods the 48 transfers of the one-edge sweep split the same
 way:

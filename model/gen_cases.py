@@ -687,6 +687,37 @@ def case_reset_phase(case):
             case.read(ADDR_TABLE_ADDR)
             case.write(ADDR_TABLE_ADDR, table_addr(1, 0, 0x40 + 4 * phase + lead))
             case.read(ADDR_TABLE_DATA)
+
+    # SECOND RESET JUST AFTER A RELEASE
+    # With the bus idle, the flag of a one-edge reset is released at
+    # E = Pb + 2, and the APB side still sees it up to E + 2. A second
+    # one-edge reset enters the clk domain at one of the seven clk edges after
+    # E, and its flag must not be released before the APB side has seen it.
+    # A CTRL write is set up at E + 1, and a STEP or TABLE_DATA write follows.
+    for phase in range(8):
+        for slot in range(7):
+            case.settle()
+            first = short_reset_edge(harness, 625 + 2500 * phase)
+            harness.rst_low.add(first)
+            release = first_pclk_after(harness, harness.clk_time(first + 1)) + 2
+            entry = next(edge for edge in range(first, first + 20)
+                         if harness.clk_time(edge) > harness.pclk_time(release))
+            harness.rst_low.add(entry + slot - 1)
+            harness.run_until_pclk(release + 1)
+            assert dut.release_hold[0], f"the first flag is not released at Pb + 2 in step {phase}"
+            band = phase & 1
+            harness.submit(True, ADDR_CTRL, 0x11, error=None)
+            if slot % 2 == 0:
+                harness.submit(True, band_base(band) + OFFSET_STEP, steps(slot, 9, phase), error=None)
+            else:
+                harness.submit(True, ADDR_TABLE_DATA, pack_gain((0x2000 + 8 * phase + slot, -slot)), error=None)
+            harness.wait()
+            case.settle()
+            case.read(ADDR_CTRL)
+            case.read(band_base(band) + OFFSET_STEP)
+            case.read(ADDR_TABLE_ADDR)
+            case.write(ADDR_TABLE_ADDR, table_addr(0, 0, 0))
+            case.read(ADDR_TABLE_DATA)
     assert not dut.rst_active
     case.run(100)
     return case.finish()
