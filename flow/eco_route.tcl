@@ -22,6 +22,85 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
+# CLOCK NEIGHBOURS
+# Held clock wires are indexed by layer in square bins, so that a changed
+# wire on the next track beside one can be found.
+set ::neighbour_bin 5000
+set ::held_bins {}
+
+proc bins_of {x1 y1 x2 y2} {
+  set found {}
+  for {set column [expr {$x1 / $::neighbour_bin}]} {$column <= $x2 / $::neighbour_bin} {incr column} {
+    for {set row [expr {$y1 / $::neighbour_bin}]} {$row <= $y2 / $::neighbour_bin} {incr row} {
+      lappend found $column,$row
+    }
+  }
+  return $found
+}
+
+proc index_held_rect {layer x1 y1 x2 y2} {
+  if {[$layer getType] ne "ROUTING"} {
+    return
+  }
+  set pitch [$layer getPitch]
+  foreach bin [bins_of [expr {$x1 - $pitch}] [expr {$y1 - $pitch}] [expr {$x2 + $pitch}] [expr {$y2 + $pitch}]] {
+    dict lappend ::held_bins [$layer getName],$bin [list $x1 $y1 $x2 $y2]
+  }
+}
+
+# The parts of a changed wire that run along a held clock wire on the next
+# track for more than ECO_NEIGHBOUR_LENGTH, less one pitch at each end, so
+# that the wire's own vias stay free.
+proc neighbour_span {layer x1 y1 x2 y2} {
+  set pitch [$layer getPitch]
+  set least [expr {int($::env(ECO_NEIGHBOUR_LENGTH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set spans {}
+  foreach bin [bins_of $x1 $y1 $x2 $y2] {
+    set key [$layer getName],$bin
+    if {![dict exists $::held_bins $key]} {
+      continue
+    }
+    foreach rect [dict get $::held_bins $key] {
+      lassign $rect hx1 hy1 hx2 hy2
+      set x_gap [expr {max($x1, $hx1) - min($x2, $hx2)}]
+      set y_gap [expr {max($y1, $hy1) - min($y2, $hy2)}]
+      if {$x_gap < -$least && $y_gap > 0 && $y_gap < $pitch} {
+        lappend spans [list [expr {max($x1, $hx1) + $pitch}] $y1 [expr {min($x2, $hx2) - $pitch}] $y2]
+      } elseif {$y_gap < -$least && $x_gap > 0 && $x_gap < $pitch} {
+        lappend spans [list $x1 [expr {max($y1, $hy1) + $pitch}] $x2 [expr {min($y2, $hy2) - $pitch}]]
+      }
+    }
+  }
+  return $spans
+}
+
+proc changed_neighbours {touched} {
+  set block [ord::get_db_block]
+  set found {}
+  set shape [odb::dbShape]
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] == "NULL"} {
+      continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getName] ni $::env(ECO_NEIGHBOUR_LAYERS)} {
+        continue
+      }
+      foreach span [neighbour_span $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+        lappend found [list $net $layer {*}$span]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # HELD CLOCK NETS
 set held [open [file join $folder held.txt] w]
 set held_count 0
@@ -46,6 +125,9 @@ foreach net [$block getNets] {
     } else {
       lappend rects [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
+  }
+  foreach rect $rects {
+    index_held_rect {*}$rect
   }
   odb::dbWire_destroy [$net getWire]
   $net setSpecial
@@ -74,12 +156,41 @@ eval $::env(ROUTER_SETUP)
 set drc_report [file join $folder drc.rpt]
 global_route -congestion_report_file [file join $folder congestion.rpt]
 detailed_route {*}[route_options $drc_report]
+
+# A changed wire on the next track beside a held clock wire adds to the
+# clock's load: beside the gated branch of one accumulator's write
+# registers, new wires on both neighbouring tracks made it 0.019 ns later.
+# Each such span is blocked where the changed wire lay, and its net is
+# routed again, for at most ECO_NEIGHBOUR_ROUNDS rounds.
+set blockages {}
+for {set round 1} {$round <= $::env(ECO_NEIGHBOUR_ROUNDS)} {incr round} {
+  set neighbours [changed_neighbours $touched]
+  set nets [lsort -unique [lmap item $neighbours {[lindex $item 0] getName}]]
+  puts "round $round: [llength $neighbours] changed spans beside held clock wires, on [llength $nets] nets"
+  if {[llength $nets] == 0} {
+    break
+  }
+  foreach item $neighbours {
+    lassign $item net layer x1 y1 x2 y2
+    lappend blockages [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+  }
+  foreach name $nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  global_route -congestion_report_file [file join $folder congestion.rpt]
+  detailed_route {*}[route_options $drc_report]
+}
+set left [llength [changed_neighbours $touched]]
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 set antennas [check_antennas -report_file [file join $folder antenna.rpt]]
 set markers [drc_markers $drc_report]
 
 set summary [open [file join $folder route.rpt] w]
 puts $summary "route all held_clock_nets $held_count"
 puts $summary "route all drc_markers $markers"
+puts $summary "route all clock_neighbour_spans $left"
 puts $summary "route all antenna_nets $antennas"
 close $summary
 puts [exec cat [file join $folder route.rpt]]
