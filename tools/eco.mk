@@ -54,6 +54,15 @@ ECO_CHAIN_FILE     = $(ECO_OUT)/scan_chains.tsv
 export ECO_BUFFER ECO_BUFFER_SPACING ECO_MAX_FANOUT ECO_SPARE_REACH ECO_CHAIN_FILE
 export ECO_DRIVE_CELL ECO_SPLIT_CELL ECO_SPLIT_REACH ECO_SPLIT_SLACK ECO_SPLIT_MAX
 
+# Changed wires on these layers that run beside a held clock wire for more
+# than ECO_NEIGHBOUR_LENGTH (um) are routed again away from it, for at most
+# ECO_NEIGHBOUR_ROUNDS rounds. Metal2 is left out, since blocking it beside
+# the cells' pins left shorts.
+ECO_NEIGHBOUR_LAYERS ?= Metal3 Metal4 Metal5
+ECO_NEIGHBOUR_LENGTH ?= 2.0
+ECO_NEIGHBOUR_ROUNDS ?= 3
+export ECO_NEIGHBOUR_LENGTH ECO_NEIGHBOUR_ROUNDS ECO_NEIGHBOUR_LAYERS
+
 # STEP SYNTHESIS
 # One netlist for each nominal value, and one for the read-back.
 ECO_SYNTH := $(ECO_OUT)/step
@@ -125,7 +134,7 @@ edit_VARS     := SPARE_NEAR RECURRENCE_ENDPOINTS ECO_BUFFER ECO_BUFFER_SPACING E
 route_SCRIPT  := flow/eco_route.tcl
 route_RESULT  := $(TOP).def
 route_INPUTS  := flow/common.tcl flow/backend.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(ECO_OUT)/edit/$(TOP).def
-route_VARS    := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS ROUTER_SETUP DRT_END_ITER DRT_SEED DRT_TOOL_ARGS
+route_VARS    := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS ROUTER_SETUP DRT_END_ITER DRT_SEED DRT_TOOL_ARGS ECO_NEIGHBOUR_LENGTH ECO_NEIGHBOUR_ROUNDS ECO_NEIGHBOUR_LAYERS
 
 final_SCRIPT  := flow/eco_finish.tcl
 final_RESULT  := $(TOP).odb
