@@ -24,6 +24,9 @@ CTS_MAX_SKEW       = 0.05
 CLOCK_TRUNK_LAYERS = Metal4-Metal5
 MACRO_CLOCK_PINS   = A_CLK B_CLK
 MACRO_CLOCK_LEAD   = 0.4
+# Cell at the root of each clock's tree, or empty for the tree builder's own
+# choice.
+CLOCK_ROOT_CELL    =
 
 # CLOCK GATES
 CLOCK_GATE_CELL      = sg13g2_slgcp_1

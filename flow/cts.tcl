@@ -41,10 +41,14 @@ detailed_placement
 # CLOCK TREE
 # The negative latency on the macro clock pins is built into the tree as a
 # real lead and then removed, so the read data leave the macros early.
+set tree_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_TOOL_ARGS)]
+if {$::env(CLOCK_ROOT_CELL) ne ""} {
+  lappend tree_options -root_buf $::env(CLOCK_ROOT_CELL)
+}
 set macro_pins [macro_clock_pins]
 set_clock_latency -$::env(MACRO_CLOCK_LEAD) $macro_pins
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_TOOL_ARGS)
+clock_tree_synthesis {*}$tree_options
 
 # GATED BRANCHES
 # The tree is built again with the lateness of each late gated branch set
@@ -61,8 +65,7 @@ foreach branch $branches {
   lassign $branch pins late
   set_clock_latency [expr {-$late}] $pins
 }
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_TOOL_ARGS)
+clock_tree_synthesis {*}$tree_options
 
 # CLOCK GATES
 # The gates still late after a first global route are moved up the tree.

@@ -40,12 +40,20 @@ REGISTER_PULL        = *u_lrn_mul.out_i* *u_lrn_mul.out_q*
 REGISTER_SPLIT       = *u_acc.read_data_s3* u_regs.leakage_enable*
 
 # CLOCK TREE
-# The chip balances its clocks to the released insertion delays (means of
-# 2.038 ns for clk and 2.065 ns for pclk at the slow corner on extracted
-# wires). The tree stage's estimate read 0.065 ns over the extracted figure
-# on the level's first layout, and pclk balanced to clk alone ended 0.103 ns
-# early.
-CLOCK_ROOT_TARGET = clk 2.10 pclk 2.13
+# The chip balances its clocks to the base's insertion delays (means of
+# 1.945 ns for clk and 1.956 ns for pclk at the slow corner on extracted
+# wires). With the tree builder's own root cell, a buf_4 placed 190 um from
+# the clk pin, the level's tree came out 0.17 ns later than the base's; a
+# buf_16 at the root brings it to the base's. The pclk tree stops within the
+# 0.05 ns tolerance below its target and came out 0.07 ns early on extracted
+# wires, inside the 0.1 ns that the chip allows.
+CLOCK_ROOT_CELL   = sg13g2_buf_16
+CLOCK_ROOT_TARGET = clk 1.96 pclk 1.97
+
+# The memories' clocks came out up to 0.12 ns ahead of the 0.4 ns lead that
+# the tree is built with, against a window of 0.3 to 0.5 ns, so the level
+# builds 0.35 ns.
+MACRO_CLOCK_LEAD = 0.35
 
 # CLOCK ECO
 # A delay buffer in front of a leaf added from 0.06 to 0.18 ns on the level's
