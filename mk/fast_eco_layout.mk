@@ -7,7 +7,7 @@ FAST_ECO_RELEASED = $(FAST_DIR)/flow/final
 # The pins that take the change's results, besides the spares and ties.
 FAST_ECO_RECEIVING = u_band0.u_act.out_i[0]$$_DFF_PP0_/D u_band0.u_act.out_q[0]$$_DFF_PP0_/D \
                      u_band1.u_act.out_i[0]$$_DFF_PP0_/D u_band1.u_act.out_q[0]$$_DFF_PP0_/D \
-                     u_regs.g_band[0].g_counter[0].u_count_gate._02_/A u_regs.g_band[1].g_counter[0].u_count_gate._02_/A \
+                     u_regs.g_band[0].g_counter[0].u_count_gate._02_/A_N u_regs.g_band[1].g_counter[0].u_count_gate._02_/A \
                      u_bridge.read_hold[4]$$_DFF_P_/D
 FAST_ECO_LAYERS    = Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 
