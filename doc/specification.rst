@@ -825,12 +825,16 @@ tree is built from there by repair at 6.25 ns.
 
 The chip balances ``clk`` and ``pclk`` to the insertion delay of the
 block's views, and the port budgets count from the block's clock arrival.
-By the project's clock report the released base has mean register arrivals
-of 2.038 / 1.315 / 0.891 ns for ``clk`` and 2.065 / 1.312 / 0.897 ns for
+By the project's clock report the base has mean register arrivals of
+1.945 / 1.261 / 0.866 ns for ``clk`` and 1.956 / 1.242 / 0.844 ns for
 ``pclk`` at the slow, typical and fast corners. The level's tree must keep
-each within 0.1 ns. A new tree for the level's placement came out about
-0.19 ns earlier, so buffers at the clock ports set the mean arrival before
-the timing repair, and the clock ECO after routing holds the register skew.
+each within 0.1 ns. With the tree builder's own root cell, a small buffer
+placed far from the ``clk`` pin, the level's tree came out 0.17 ns late,
+so its root is a buf_16. Buffers at the clock ports then set the mean
+arrival before the timing repair, and the clock ECO after routing holds
+the register skew. The memories' clocks are built with a lead of 0.35 ns,
+where the base builds 0.4 ns, because the level's routed tree put them up
+to 0.12 ns further ahead than built.
 
 Spares, power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
