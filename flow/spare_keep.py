@@ -289,7 +289,12 @@ def main():
         if len(at_near) != 1:
             lines.append(f"{name}: routed again, {len(at_near)} wire pieces end at {near[0]}")
             continue
-        dropped = {lower[index] for index in at_near[0]}
+        # Only the vias onto the pin's Metal1 are left out. A longer piece
+        # left out leaves the wire open short of the pin, and the router then
+        # joins the spare wherever it likes and cuts back the rest, frozen
+        # pieces included.
+        dropped = {lower[index] for index in at_near[0]
+                   if any(box[0] == "Metal1" for box in wires[lower[index]].boxes)}
         kept.setdefault(owner, []).extend(wire for index, wire in enumerate(wires) if index not in dropped)
         lines.append(f"{name}: split by {spare_in[0]}; {len(wires) - len(dropped)} paths go to {owner} "
                      f"with {far[0]}/{far[1]}, {len(dropped)} left out at {near[0]}/{near[1]}")

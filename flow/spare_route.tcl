@@ -101,6 +101,17 @@ eval $::env(ROUTER_SETUP)
 set drc_report [file join $folder drc.rpt]
 global_route -congestion_report_file [file join $folder congestion.rpt]
 detailed_route {*}[route_options $drc_report]
+
+# ANTENNAS
+# The router's own cure routes a net again on other layers, which took a
+# kept net's wires off Metal4 and Metal5. Antennas are cured here with
+# bridges on the free layers alone, and the kept wires stay as they are. A
+# net that needs more fails the route, and its spare is left out.
+set antennas [check_antennas -report_file [file join $folder antenna_first.rpt]]
+if {$antennas > 0} {
+  repair_antennas $::env(ANTENNA_CELL) {*}$::env(SPARE_ANTENNA_ARGS)
+  detailed_route {*}[route_options $drc_report]
+}
 set antennas [check_antennas -report_file [file join $folder antenna.rpt]]
 
 # MARKERS
