@@ -36,21 +36,28 @@ fast-eco-inputs:
 # cannot be reached. The router names such a pin, the spare is excluded and
 # the change planned again, until the route passes or SPARE_TRIES runs out.
 SPARE_TRIES = 40
-# Spares left out from the start. spare_11_0's input on band 1's y_valid
-# made an antenna on the kept wires that neither a diode (a new cell) nor a
-# bridge (which drops a kept Metal4 wire) may cure.
-SPARE_EXCLUDED = spare_11_0
-# A diode would be a new cell, so the router cures antennas of the changed
-# nets with metal bridges alone.
-SPARE_DRT_TOOL_ARGS = $(DRT_TOOL_ARGS) -bridge_antennas
+# Spares left out from the start.
+SPARE_EXCLUDED =
+# The router's own antenna cure is left out, and the route script cures
+# antennas with bridges that leave every wire from the DEF as it is. A
+# diode would be a new cell. A spare whose new input leaves an antenna that
+# only a frozen layer could cure is left out, and the change planned again.
+SPARE_DRT_TOOL_ARGS = $(DRT_TOOL_ARGS) -skip_antennas
+SPARE_ANTENNA_ARGS  = -jumper_only -spare_given
+# The router's repair rounds chase the markers between the held wires and
+# the frozen layers' blockages, and moved a kept net off Metal4 and Metal5
+# to make way. The changed nets are routed in its first pass alone, and any
+# marker on them fails the route.
+SPARE_DRT_END_ITER  = 0
 SPARE_ENV = ECO_OUT=$(FAST_ECO_DIR) SPARE_START=$(FAST_ECO_START) SPARE_EDITS=$(FAST_ECO_DIR)/plan/edits.txt \
-            SPARE_MAX_ROUTING_LAYER=$(SPARE_MAX_ROUTING_LAYER) DRT_TOOL_ARGS="$(SPARE_DRT_TOOL_ARGS)"
+            SPARE_MAX_ROUTING_LAYER=$(SPARE_MAX_ROUTING_LAYER) DRT_TOOL_ARGS="$(SPARE_DRT_TOOL_ARGS)" \
+            SPARE_ANTENNA_ARGS="$(SPARE_ANTENNA_ARGS)" DRT_END_ITER=$(SPARE_DRT_END_ITER)
 SPARE_LAYPNR = $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
-SPARE_SCRIPTS = flow/spare_plan.py flow/spare_edit.tcl flow/spare_keep.py flow/fill_windows.py flow/spare_route.tcl \
+SPARE_SCRIPTS = flow/spare_plan.py flow/spare_edit.tcl flow/spare_keep.py flow/spare_restore.py flow/fill_windows.py flow/spare_route.tcl \
                 flow/common.tcl flow/backend.tcl
 SPARE_VARS = SPARE_REACH SPARE_BUFFER_REACH SPARE_MAX_FANOUT SPARE_TRIES MIN_ROUTING_LAYER SPARE_MAX_ROUTING_LAYER GRT_ADJUSTMENTS ROUTER_SETUP \
              SPARE_FROZEN_LAYERS SPARE_PIN_REACH \
-             DRT_END_ITER DRT_SEED DRT_TOOL_ARGS SPARE_DRT_TOOL_ARGS SPARE_EXCLUDED
+             DRT_END_ITER DRT_SEED DRT_TOOL_ARGS SPARE_DRT_TOOL_ARGS SPARE_ANTENNA_ARGS SPARE_DRT_END_ITER SPARE_EXCLUDED
 
 $(FAST_ECO_DIR)/route/inputs.sha256: fast-eco-inputs
 	@mkdir -p $(@D)
@@ -74,14 +81,23 @@ $(FAST_ECO_DIR)/route/$(TOP).def: $(FAST_ECO_DIR)/route/inputs.sha256
 	    --touched $(FAST_ECO_DIR)/edit/touched.txt --tech-lef $(TECH_LEF) --frozen-layers $(SPARE_FROZEN_LAYERS) \
 	    --pin-reach $(SPARE_PIN_REACH) --out $(FAST_ECO_DIR)/edit/$(TOP).keep.def \
 	    --blanket $(FAST_ECO_DIR)/edit/blanket.txt --report $(FAST_ECO_DIR)/edit/keep.rpt || exit 1; \
+	  rm -f $(FAST_ECO_DIR)/route/antenna.rpt; \
 	  $(SPARE_ENV) $(SPARE_LAYPNR) -log $(FAST_ECO_DIR)/route/spare_route.log flow/spare_route.tcl > /dev/null 2>&1 && break; \
 	  blocked=$$(sed -n 's/.*DRT-0073\] No access point for \(spare_[0-9]*_[0-9]*\)\/.*/\1/p' \
 	    $(FAST_ECO_DIR)/route/spare_route.log | head -1); \
+	  if [ -z "$$blocked" ] && [ -s $(FAST_ECO_DIR)/route/antenna.rpt ]; then \
+	    net=$$(sed -n 's/^Net: //p' $(FAST_ECO_DIR)/route/antenna.rpt | head -1 | tr -d '\\'); \
+	    blocked=$$(tr -d '\\' < $(FAST_ECO_DIR)/plan/edits.txt | \
+	      awk -v net="$$net" '$$1 == "connect" && $$4 == net && $$2 ~ /^spare_/ {print $$2; exit}'); \
+	    test -z "$$blocked" || echo "spare route: antenna on $$net, which $$blocked joins"; \
+	  fi; \
 	  if [ -z "$$blocked" ] || [ $$try -ge $(SPARE_TRIES) ]; then tail -20 $(FAST_ECO_DIR)/route/spare_route.log; exit 1; fi; \
 	  grep -h 'DRT-0073' $(FAST_ECO_DIR)/route/spare_route.log | cut -c1-160; \
 	  echo "$$blocked" >> $(FAST_ECO_DIR)/plan/excluded.txt; \
 	done; \
 	test -s $@ || { echo "spare route: nothing written"; exit 1; }; \
+	python3 flow/spare_restore.py --kept $(FAST_ECO_DIR)/edit/$(TOP).keep.def --routed $@ \
+	  --touched $(FAST_ECO_DIR)/edit/touched.txt --layers $(SPARE_FROZEN_LAYERS) || { rm -f $@; exit 1; }; \
 	echo "spare route: $$try tries, $$(wc -l < $(FAST_ECO_DIR)/plan/excluded.txt) spares excluded, $$(( $$(date +%s) - start )) s" \
 	  | tee $(FAST_ECO_DIR)/route/runtime.txt; \
 	cat $(FAST_ECO_DIR)/route/route.rpt
