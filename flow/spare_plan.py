@@ -121,7 +121,7 @@ def nearest_groups(centers, point, count, taken=()):
 
 # A net that carries y_valid with a load to spare: y_valid itself drives as
 # many loads as the limit allows, and repair gave it buffered copies.
-def valid_copy(design, net, point, max_fanout):
+def valid_copy(design, net, point, max_fanout, avoid=()):
     found = []
     pending = [(net, False)]
     seen = set()
@@ -131,7 +131,7 @@ def valid_copy(design, net, point, max_fanout):
             continue
         seen.add(current)
         loads = [(cell, pin) for cell, pin in design.nets[current] if pin not in OUTPUTS and cell != "PIN"]
-        if not inverted and len(loads) < max_fanout:
+        if not inverted and len(loads) < max_fanout and current.replace("\\", "") not in avoid:
             found.append(current)
         for cell, pin in loads:
             master = design.cells[cell][0]
@@ -143,7 +143,7 @@ def valid_copy(design, net, point, max_fanout):
     return min(found, key=lambda name: manhattan(design.place(design.driver(name)[0]), point))
 
 
-def change(design, centers, reach, max_fanout):
+def change(design, centers, reach, max_fanout, avoid=()):
     gates = []
     events = []
     receivers = []
@@ -214,7 +214,7 @@ def change(design, centers, reach, max_fanout):
         # the released clip flag at the clock gate.
         flag = design.net_at(gate, pin)
         prefix = f"sym_b{band}"
-        copy = valid_copy(design, valid[1], centers[event_group], max_fanout)
+        copy = valid_copy(design, valid[1], centers[event_group], max_fanout, avoid)
         events.append((f"{prefix}_lowest", "nand2", [lowest["i"], lowest["q"]], None, event_group))
         events.append((f"{prefix}_no_lowest", "nand2", [f"{prefix}_lowest", ("net", copy)], None, event_group))
         events.append((f"{prefix}_no_lowest_out", "buf", [f"{prefix}_no_lowest"], None, event_group))
@@ -271,7 +271,8 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="um a spare gate may drive")
     parser.add_argument("--buffer-reach", type=float, required=True, help="um a buffer may drive")
     parser.add_argument("--max-fanout", type=int, required=True, help="loads a net may drive")
-    parser.add_argument("--exclude", help="spares whose pins the router cannot reach, one name a line")
+    parser.add_argument("--exclude", help="spares left out, one name a line, and nets that no copy of y_valid may be "
+                        "taken from, as 'net NAME'")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -290,14 +291,19 @@ def main():
         centers.setdefault(group, []).append(point)
     centers = {group: (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
                for group, points in centers.items()}
+    avoid = set()
     if args.exclude:
         with open(args.exclude) as source:
             for line in source:
+                words = line.split()
+                if len(words) == 2 and words[0] == "net":
+                    avoid.add(words[1].replace("\\", ""))
+                    continue
                 name = line.strip()
                 if name not in spares:
                     stop(f"excluded {name} is not a spare")
                 free.discard(name)
-    gates, receivers = change(design, centers, args.buffer_reach, args.max_fanout)
+    gates, receivers = change(design, centers, args.buffer_reach, args.max_fanout, avoid)
 
     # PLACES
     def where(source):
