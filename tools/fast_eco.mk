@@ -40,8 +40,9 @@ SPARE_TRIES = 40
 SPARE_EXCLUDED =
 # The router's own antenna cure is left out, and the route script cures
 # antennas with bridges that leave every wire from the DEF as it is. A
-# diode would be a new cell. A spare whose new input leaves an antenna that
-# only a frozen layer could cure is left out, and the change planned again.
+# diode would be a new cell. Where a new input leaves an antenna that only a
+# frozen layer could cure, the change is planned again without that net as a
+# copy of y_valid, and then without the spare.
 SPARE_DRT_TOOL_ARGS = $(DRT_TOOL_ARGS) -skip_antennas
 SPARE_ANTENNA_ARGS  = -jumper_only -spare_given
 # The router's repair rounds chase the markers between the held wires and
@@ -90,6 +91,7 @@ $(FAST_ECO_DIR)/route/$(TOP).def: $(FAST_ECO_DIR)/route/inputs.sha256
 	    blocked=$$(tr -d '\\' < $(FAST_ECO_DIR)/plan/edits.txt | \
 	      awk -v net="$$net" '$$1 == "connect" && $$4 == net && $$2 ~ /^spare_/ {print $$2; exit}'); \
 	    test -z "$$blocked" || echo "spare route: antenna on $$net, which $$blocked joins"; \
+	    if [ -n "$$blocked" ] && ! grep -qx "net $$net" $(FAST_ECO_DIR)/plan/excluded.txt; then blocked="net $$net"; fi; \
 	  fi; \
 	  if [ -z "$$blocked" ] || [ $$try -ge $(SPARE_TRIES) ]; then tail -20 $(FAST_ECO_DIR)/route/spare_route.log; exit 1; fi; \
 	  grep -h 'DRT-0073' $(FAST_ECO_DIR)/route/spare_route.log | cut -c1-160; \
