@@ -104,6 +104,9 @@ reason = "the transfer is held in the pclk domain before the request rises and i
 patch = "tests/faults/bridge_early_release.patch"
 build = "make fast-eco-src"
 fails = "bench"
+# Only reset_phase shows this fault at 6.25 ns, and its stimulus file is
+# over the 1 MB that the fault's copy takes by default.
+needs = ["build/fast_eco/src/tests/cases/reset_phase/clk_in.hex"]
 
 # The bridge proof, with both synchronizers free, is the check for this
 # fault, because it also covers an acknowledge and a reset flag seen at one
