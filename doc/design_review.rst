@@ -675,16 +675,17 @@ of the metal-only revision (``runs/fast_eco.rst``).
      - pass on the patched RTL: the bench run ``leakage`` pulls tap 1
        toward (1.0, 0) and matches the model
    * - E1
-     - pass: the second revision's recurrence keeps 0.571 ns at sign-off
-       and 0.534 ns with the block's fill in sign-off's scale (release 3.0)
+     - pass: the second revision's recurrence keeps 0.569 ns at sign-off
+       and 0.528 ns with the block's fill in sign-off's scale (release 3.1)
    * - E2, E5
      - pass: the second revision's bench, coverage and mutants in its
        sign-off run, and the equivalence proof of the ECO netlist
    * - E3
      - pass: every clock net but the CTRL leaf keeps its base wiring, and
        the clock report gives the skew of both revisions within 0.01 ns
-       (release 3.0: 0.149 and 0.158 ns at the slow corner, the second over
-       the 0.15 ns budget and pending)
+       (release 3.1: 0.149 ns at the slow corner on both; the ECO route
+       keeps changed wires off the tracks beside held clock wires, which in
+       release 3.0 had made the second revision 0.158 ns)
    * - E4
      - pass: the second revision's sign-off holds its goals, 134 cells
        added (at most 300) and 0 moved (at most 467)
@@ -702,8 +703,9 @@ of the metal-only revision (``runs/fast_eco.rst``).
    * - E7
      - fixed in the second revision by 24 buffers on the recurrence's long
        wires, and in the speed grade, whose registers that start the
-       recurrence reach at most 434 um (``make fast-recurrence-wires``); the
-       base keeps the fault
+       recurrence reached at most 488 um up to release 3.0; open again in
+       release 3.1, where one delta register of band 0 reaches 1,089 um
+       (``make fast-recurrence-wires``, pending); the base keeps the fault
    * - E8
      - stated in the specification: 2.9 ns routed, 3.2 ns at placement
    * - G1
@@ -711,16 +713,17 @@ of the metal-only revision (``runs/fast_eco.rst``).
        mutants and power workload pass at 6.25 ns
    * - G2
      - closed: the clock report keeps every mean insertion delay within
-       0.072 ns of the released base's (``make fast-insertion``); open again in
-       release 3.0, where the mean clk insertion lies 0.173 ns above the new
-       base's at the slow corner (pending)
+       0.1 ns of the base's (``make fast-insertion``). Release 3.0 missed it
+       by 0.073 ns; release 3.1 gives the tree a buf_16 root and lies within
+       0.010 ns (clk) and 0.067 ns (pclk)
    * - G3
      - closed: the frozen check holds outline, pins and pin order; the
        fixed core starts at 52.21%
    * - G4
-     - open again in release 3.0: 0.195 ns of setup at sign-off and -0.022 ns
-       with fill (pending); before it 0.422 ns and 0.236 ns with fill;
-       recovery of the clk-domain reset 1.486 ns and 1.294 ns with fill
+     - closed again in release 3.1: 0.233 ns of setup at sign-off and
+       0.111 ns with fill (release 3.0: 0.195 and -0.022 ns); recovery of
+       the clk-domain reset 1.236 ns and 1.029 ns with fill; the metal-only
+       revision keeps 0.023 ns with fill
    * - G5
      - closed: the lock check passes with the row ``*`` alone
    * - M1
@@ -729,7 +732,7 @@ of the metal-only revision (``runs/fast_eco.rst``).
        after a reset with no traffic; the copy without the ``y_valid``
        term fails it, and the level's four-state run passes
    * - M2
-     - closed for the level: 213 changed nets (212 in release 3.0) routed alone, every other
+     - closed for the level: 214 changed nets (release 3.1) routed alone, every other
        net's wiring equal to the release's, and the changed nets keep
        their released wires on Via3 to Metal5; fill refilled in 10 um
        windows on Metal1 to Metal3 only; the XOR against the rebuilt
@@ -745,7 +748,7 @@ of the metal-only revision (``runs/fast_eco.rst``).
        check allows no other rewired pin
    * - M4
      - closed: the plan reads the output registers' places from the
-       released DEF; 83 spares used in 18 groups (82 in release 3.0) (the plan's 67 had no
+       released DEF; 82 spares used in 20 groups (release 3.1) (the plan's 67 had no
        buffers between groups), the report gives each with its group and
        distance
    * - B1

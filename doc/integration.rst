@@ -138,7 +138,7 @@ its identity value is 0 (review finding R12). Software that uses the step
 on a band whose memory tap should stay near 0 must allow for this pull of
 one LSB per update of a bin.
 
-The second revision's recurrence keeps 0.571 ns at sign-off and 0.534 ns
+The second revision's recurrence keeps 0.569 ns at sign-off and 0.528 ns
 with the block's fill. Its own sign-off run, with the same limits and its
 frozen table against the base, is recorded beside the base's.
 
@@ -164,25 +164,23 @@ and nothing else.
      - 160 MHz (6.25 ns)
    * - mean clk insertion delay, slow / typ / fast
      - 1.945 / 1.261 / 0.866 ns (base; the second revision within
-       0.005 ns)
-     - 2.118 / 1.369 / 0.934 ns
+       0.001 ns)
+     - 1.955 / 1.263 / 0.858 ns
    * - mean pclk insertion delay, slow / typ / fast
      - 1.956 / 1.242 / 0.844 ns (base; the second revision within
        0.001 ns)
-     - 2.108 / 1.339 / 0.914 ns
+     - 1.889 / 1.206 / 0.828 ns
    * - power at the workload
      - 106.8 mW (base), 107.0 mW (second revision)
-     - 127.4 mW
+     - 124.4 mW
    * - static IR drop, VDD
-     - 0.087% (base), 0.088% (second revision)
-     - 0.092%
+     - 0.087% (both revisions)
+     - 0.105%
 
 The insertion delays are the project's clock report on the final layouts.
-The speed grade's exceed the base's by 0.173 ns (``clk``) and 0.152 ns
-(``pclk``) at the slow corner and by 0.108 ns (``clk``) at the typical
-corner, more than the 0.1 ns that a chip clock tree balanced to the base's
-views allows. A chip that takes the speed grade checks its tree against
-the speed grade's own timing views, which give the exact figures. The
+The speed grade's lie within 0.010 ns of the base's for ``clk`` and within
+0.067 ns for ``pclk`` at every corner, inside the 0.1 ns that a chip clock
+tree balanced to the base's views allows, so the chip keeps its tree. The
 functional constraints of the speed grade, ``dhulera_dpd_func.sdc`` in its
 hand-off folder, differ from the released ones only in the ``clk`` period,
 the scan ports' budget of a quarter period, and the bounds of one ``clk``
@@ -218,8 +216,8 @@ pins, the outline and the clock tree to the speed grade's final layout.
      - 0
      - 1
    * - mean clk insertion delay, slow / typ / fast
-     - 2.118 / 1.369 / 0.934 ns
-     - 2.118 / 1.369 / 0.934 ns
+     - 1.955 / 1.263 / 0.858 ns
+     - 1.955 / 1.264 / 0.858 ns
    * - masks that differ
      - 
      - Metal2, Metal3, Via1, Via2
@@ -234,10 +232,10 @@ differs only in the obstructions on Metal2 and Metal3, which follow the
 new routes. The block
 carries its own fill, so the chip keeps fill out of the block's outline on
 every layer below TopMetal2, as for the other levels. With that fill the
-revision's setup slack at the slow corner is -0.033 ns (band 0's learning
-multiplier, also the speed grade's worst path) and its hold slack 0.089 ns
-in sign-off's scale, against -0.022 ns and 0.089 ns for the speed grade
-(``runs/release_3_0.rst``).
+revision's setup slack at the slow corner is 0.023 ns (band 0's new count
+event into its OUT_CLIPS clock gate) and its hold slack 0.097 ns in
+sign-off's scale, against 0.111 ns and 0.097 ns for the speed grade
+(``runs/release_3_1.rst``).
 
 Scan
 ----
@@ -280,16 +278,16 @@ margin; the fill stage must run again after any later ECO.
      - 0% (the chip's)
      - 25% to 70%
 
-These are the figures of the closing run of release 3.0. The second
-revision is within 0.2 points of them, and the speed grade and its
-metal-only revision within 0.4 (Metal5 47.91%); the figures of every level
-are in the status table of the README. No window marker remains on a
+These are the figures of the closing runs of releases 3.0 and 3.1 (one
+layout). The second revision is within 0.2 points of them, and the speed
+grade and its metal-only revision within 1.0 (Metal5 47.31%); the figures
+of every level are in the status table of the README. No window marker remains on a
 filled layer.
 
 The block's timing views and SPEFs include the fill, extracted as grounded
 metal, which is the worse case against floating fill. With it, both
 revisions keep every setup and hold slack above 0.1 ns, in both modes at
-every corner (``runs/release_3_0.rst``):
+every corner (``runs/release_3_1.rst``):
 
 .. list-table:: Worst slack with the block's fill, sign-off's scale
    :header-rows: 1
@@ -299,16 +297,16 @@ every corner (``runs/release_3_0.rst``):
      - second revision
    * - setup, func, slow
      - 0.452 ns
-     - 0.247 ns
+     - 0.248 ns
    * - gain recurrence, func, slow
      - 2.933 ns
-     - 0.534 ns
+     - 0.528 ns
    * - hold, fast (both modes)
      - 0.102 ns
      - 0.102 ns
    * - recovery, func, slow
      - 0.643 ns
-     - 0.646 ns
+     - 0.644 ns
 
 Hand-off views
 --------------

@@ -283,3 +283,15 @@ reasoning.
      - 0
      - 696,835 (base)
      - release_3_0
+   * - release 3.1: second revision's ECO route off the clock wires,
+       speed grade with a buf_16 clock root and a 0.35 ns memory lead,
+       metal-only revision again on its spares
+     - GDS, whole sign-off and release run of each level, timing with fill
+     - base 0.572, second revision 0.552, speed grade 0.233, metal-only
+       0.233 (sign-off); 0.452, 0.248, 0.111 and 0.023 with fill
+     - 0
+     - 0.130 on every level (sign-off), 0.097 with fill
+     - 
+     - 0
+     - 696,835 (base)
+     - release_3_1

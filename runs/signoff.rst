@@ -334,3 +334,16 @@ Five own-script items stay pending (the second revision's skew, the
 speed grade's clock lead of one memory, timing with fill on the speed
 grade and the metal-only revision, and a pin name in the metal-only
 revision's checks).
+
+Release 3.1
+-----------
+
+The closing run of release 3.1 is recorded in ``runs/release_3_1.rst``.
+The base kept its layout; the second revision, the speed grade and the
+metal-only revision were laid out again. The closing sign-offs passed on
+the base (29 checks), the second revision (30) and the metal-only revision
+(30); the speed grade's failed only ``faults``, on a stimulus file that
+the fault's copy lacked. The release runs of all four levels
+(SIGNOFF PASS, 31, 32, 32 and 32 checks) are the levels' sign-offs with the fault's file named.
+One own-script item stays pending: a delta register of the speed grade
+that reaches 1,089 um.
