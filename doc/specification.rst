@@ -399,8 +399,9 @@ After a reset of the clk domain alone:
   values, and every pipeline stage is empty;
 - the flag store is clear, so the learner ignores entries written before;
 - the tables keep their contents;
-- the APB side keeps working, and every transfer that overlaps the reset ends
-  with PSLVERR (see the interface specification).
+- the APB side keeps working, and a transfer that meets the reset ends as
+  the interface specification's table of transfers around a clk-domain
+  reset gives (section "Transfers around a clk-domain reset").
 
 ``presetn`` resets the APB side of the bridge and the bridge's acknowledge.
 It is asserted asynchronously and released through a two-flop synchronizer
