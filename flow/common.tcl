@@ -225,3 +225,74 @@ proc lift_recurrence_bound {} {
   }
   unset_path_exceptions -to [recurrence_endpoints] -setup
 }
+
+# FAR LOADS
+# Each register whose name matches one of the patterns hands its loads
+# farther than reach (um) from it to a new buffer beside it, set dont_touch
+# so that no later repair takes it out. The buffer and its net are named
+# after the register and the suffix. Returns the number of registers split.
+proc split_far_loads {patterns reach cell suffix} {
+  set block [ord::get_db_block]
+  set limit [dbu $reach]
+  set master [find_master $cell]
+  set split 0
+  foreach inst [$block getInsts] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    set box [$inst getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set load [[$sink getInst] getBBox]
+      if {abs(([$load xMin] + [$load xMax]) / 2 - $x0) + abs(([$load yMin] + [$load yMax]) / 2 - $y0) > $limit} {
+        lappend far $sink
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]} [$inst getName] _ stem
+    set buffer [odb::dbInst_create $block $master "${stem}_${suffix}_buffer"]
+    set branch [odb::dbNet_create $block "${stem}_${suffix}"]
+    [$buffer findITerm A] connect $net
+    [$buffer getFirstOutput] connect $branch
+    foreach sink $far {
+      $sink disconnect
+      $sink connect $branch
+    }
+    $buffer setLocation [expr {$x0 - [$master getWidth] / 2}] [expr {$y0 - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr split
+  }
+  return $split
+}
+
+# RECURRENCE STARTS
+# Timing repair may take out or bypass the buffer that stood between a
+# register that starts the recurrence and its far loads, and leave the
+# register to drive them itself. Each stage that repairs calls this after
+# its repair and before it legalizes: every register named by
+# RECURRENCE_STARTS hands its loads beyond RECURRENCE_START_REACH to a
+# buffer beside it. A level that names none skips it.
+proc keep_recurrence_starts {stage} {
+  if {[llength $::env(RECURRENCE_STARTS)] == 0} {
+    return
+  }
+  set split [split_far_loads $::env(RECURRENCE_STARTS) $::env(RECURRENCE_START_REACH) \
+               $::env(REGISTER_SPLIT_CELL) far_$stage]
+  puts "recurrence starts with far loads on a buffer after the $stage repair: $split"
+}

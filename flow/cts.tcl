@@ -100,6 +100,7 @@ foreach clock $::env(BALANCE_CLOCKS) {
 repair_design
 repair_setup
 repair_hold
+keep_recurrence_starts cts
 
 # LEGALIZATION
 detailed_placement

@@ -17,6 +17,7 @@ detailed_placement
 estimate_parasitics -placement
 bound_recurrence
 repair_timing -setup {*}$::env(PLACE_REPAIR_OPTIONS)
+keep_recurrence_starts place
 detailed_placement
 lift_recurrence_bound
 check_placement -verbose

@@ -54,9 +54,15 @@ if {[info exists region]} {
 
 # MOVES TO THE LOADS
 # A cell moves to the middle of the loads of its output, counted through
-# the buffers that synthesis put on the net. A point on a macro or its halo
-# moves down or up to the nearest free row.
-proc loads_middle {inst} {
+# the cells whose masters match one of the patterns in through (by default
+# the buffers that synthesis put on the net). Where chain names a variable,
+# it receives those cells. A point on a macro or its halo moves down or up
+# to the nearest free row.
+proc loads_middle {inst {through {*_buf_*}} {chain ""}} {
+  if {$chain ne ""} {
+    upvar 1 $chain cells
+    set cells {}
+  }
   set sum_x 0
   set sum_y 0
   set count 0
@@ -68,7 +74,17 @@ proc loads_middle {inst} {
         continue
       }
       set load [$sink getInst]
-      if {[string match *_buf_* [[$load getMaster] getName]]} {
+      set passes 0
+      foreach pattern $through {
+        if {[string match $pattern [[$load getMaster] getName]]} {
+          set passes 1
+          break
+        }
+      }
+      if {$passes} {
+        if {$chain ne ""} {
+          lappend cells $load
+        }
         lappend nets [[$load getFirstOutput] getNet]
         continue
       }
@@ -143,17 +159,25 @@ if {[llength $::env(RESET_ROOT)] > 0} {
 
 # RECURRENCE STARTS
 # Registers named by REGISTER_PULL move to the middle of their loads, so that
-# none drives a long wire into the recurrence.
+# none drives a long wire into the recurrence. Timing-driven placement puts
+# buffers and inverter pairs of its own on their nets, so the loads are
+# counted through buffers and inverters, and these cells move with the
+# register: left where the placer put them, beside the register's old
+# place, they would have the register drive the whole way back.
 if {[llength $::env(REGISTER_PULL)] > 0} {
   set block [ord::get_db_block]
   set moved 0
+  set carried 0
   foreach inst [$block getInsts] {
     foreach pattern $::env(REGISTER_PULL) {
       if {[string match $pattern [$inst getName]]} {
-        set middle [loads_middle $inst]
+        set middle [loads_middle $inst {*_buf_* *_inv_*} chain]
         if {[llength $middle] == 3} {
-          move_to $inst {*}[lrange $middle 0 1]
+          foreach cell [concat [list $inst] $chain] {
+            move_to $cell {*}[lrange $middle 0 1]
+          }
           incr moved
+          incr carried [llength $chain]
         }
         break
       }
@@ -162,7 +186,7 @@ if {[llength $::env(REGISTER_PULL)] > 0} {
   if {$moved == 0} {
     error "no register matches REGISTER_PULL $::env(REGISTER_PULL)"
   }
-  puts "registers moved to their loads: $moved"
+  puts "registers moved to their loads: $moved, with $carried buffers and inverters on their nets"
 }
 
 # FAR LOADS
@@ -171,53 +195,7 @@ if {[llength $::env(REGISTER_PULL)] > 0} {
 # that the register itself drives no long wire. A register whose loads are
 # all that far gives them all to the buffer.
 if {[llength $::env(REGISTER_SPLIT)] > 0} {
-  set block [ord::get_db_block]
-  set reach [dbu $::env(REGISTER_SPLIT_REACH)]
-  set master [find_master $::env(REGISTER_SPLIT_CELL)]
-  set split 0
-  foreach inst [$block getInsts] {
-    set matched 0
-    foreach pattern $::env(REGISTER_SPLIT) {
-      if {[string match $pattern [$inst getName]]} {
-        set matched 1
-        break
-      }
-    }
-    if {!$matched} {
-      continue
-    }
-    set output [$inst getFirstOutput]
-    set net [$output getNet]
-    set box [$inst getBBox]
-    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-    set far {}
-    foreach sink [$net getITerms] {
-      if {![$sink isInputSignal]} {
-        continue
-      }
-      set load [[$sink getInst] getBBox]
-      if {abs(([$load xMin] + [$load xMax]) / 2 - $x0) + abs(([$load yMin] + [$load yMax]) / 2 - $y0) > $reach} {
-        lappend far $sink
-      }
-    }
-    if {[llength $far] == 0} {
-      continue
-    }
-    regsub -all {[^A-Za-z0-9_]} [$inst getName] _ stem
-    set buffer [odb::dbInst_create $block $master "${stem}_far_buffer"]
-    set branch [odb::dbNet_create $block "${stem}_far"]
-    [$buffer findITerm A] connect $net
-    [$buffer getFirstOutput] connect $branch
-    foreach sink $far {
-      $sink disconnect
-      $sink connect $branch
-    }
-    $buffer setLocation [expr {$x0 - [$master getWidth] / 2}] [expr {$y0 - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-    incr split
-  }
+  set split [split_far_loads $::env(REGISTER_SPLIT) $::env(REGISTER_SPLIT_REACH) $::env(REGISTER_SPLIT_CELL) far]
   puts "registers with far loads on a buffer: $split"
 }
 

@@ -35,6 +35,7 @@ global_route -start_incremental
 repair_design
 repair_setup
 repair_hold
+keep_recurrence_starts groute
 detailed_placement
 global_route -end_incremental
 

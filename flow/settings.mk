@@ -80,6 +80,10 @@ REGISTER_PULL       =
 REGISTER_SPLIT       =
 REGISTER_SPLIT_REACH = 300
 REGISTER_SPLIT_CELL  = sg13g2_buf_4
+# Registers that start the recurrence: after each timing repair, their
+# loads beyond the reach (um) go to a buffer beside them.
+RECURRENCE_STARTS      =
+RECURRENCE_START_REACH = 500
 
 # SPARES
 # Each group holds the cells that the trial synthesis of the patched

@@ -31,13 +31,19 @@ RESET_ROOT = u_clk_reset.stage*
 # stage-3 read registers drove the read-back to the register file 1.3 mm
 # away, so their loads beyond 300 um go to a buffer beside them, as do
 # CTRL[8]'s, which reach all four accumulators. The delta registers stood
-# 1.1 mm from their accumulator, so they move to it after global placement
-# and the multiplier's last stage takes the wire. At placement no driver
-# takes a wire of more than 800 um.
+# 1.1 mm from their accumulator, so they move to it after global placement,
+# with the buffers and inverters that the placer put on their nets, and
+# the multiplier's last stage takes the wire. At placement no driver takes
+# a wire of more than 800 um. Every register that starts the recurrence
+# gives its loads beyond 500 um to a buffer beside it after each timing
+# repair, which can take out the buffer that stood there (the level's rule
+# is 1,000 um).
 RECURRENCE_SLACK_MIN = 0
 MAX_WIRE_LENGTH      = 800
 REGISTER_PULL        = *u_lrn_mul.out_i* *u_lrn_mul.out_q*
 REGISTER_SPLIT       = *u_acc.read_data_s3* u_regs.leakage_enable*
+RECURRENCE_STARTS    = *u_acc.select_* *u_acc.read_data_s3* *u_acc.write_data* *u_acc.gain_distance* \
+                       *u_acc.valid_s3* *u_acc.bin_s3* *u_lrn_mul.out_* u_regs.leakage_enable*
 
 # CLOCK TREE
 # The chip balances its clocks to the base's insertion delays (means of
