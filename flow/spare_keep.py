@@ -249,6 +249,7 @@ def main():
 
     kept = {}
     lines = []
+    unkept = []
     for name in touched:
         paths = old_paths.get(name, [])
         if not paths:
@@ -271,6 +272,7 @@ def main():
         if len(old_pins[name]) != 2 or len(stays) != 1 or target is None or len(new_pins[name]) != 2 \
                 or len(new_pins.get(target, [])) != 2:
             lines.append(f"{name}: routed again, not a two-pin net split by one spare")
+            unkept.append(name)
             continue
         spare_in = [pin for pin in new_pins[name] if pin not in old_pins[name]][0]
         spare_out = [pin for pin in new_pins[target] if pin != moved[0]][0]
@@ -283,11 +285,16 @@ def main():
             near, far, owner = moved[0], stays[0], name
         lower = [index for index, wire in enumerate(wires) if wire not in upper]
         groups = components([wires[index] for index in lower])
+        # A piece ends at the pin where it reaches down to Metal1 beside it.
+        # A piece that only passes by, such as the far side of a bridge on a
+        # frozen layer next to the pin, stays with the kept wires.
         at_near = [group for group in groups
                    if min(distance(wires[lower[index]].boxes, place(near[0])) for index in group) <= reach
-                   and min(distance(wires[lower[index]].boxes, place(far[0])) for index in group) > reach]
+                   and min(distance(wires[lower[index]].boxes, place(far[0])) for index in group) > reach
+                   and any(box[0] == "Metal1" for index in group for box in wires[lower[index]].boxes)]
         if len(at_near) != 1:
             lines.append(f"{name}: routed again, {len(at_near)} wire pieces end at {near[0]}")
+            unkept.append(name)
             continue
         # Only the vias onto the pin's Metal1 are left out. A longer piece
         # left out leaves the wire open short of the pin, and the router then
@@ -298,6 +305,19 @@ def main():
         kept.setdefault(owner, []).extend(wire for index, wire in enumerate(wires) if index not in dropped)
         lines.append(f"{name}: split by {spare_in[0]}; {len(wires) - len(dropped)} paths go to {owner} "
                      f"with {far[0]}/{far[1]}, {len(dropped)} left out at {near[0]}/{near[1]}")
+
+    # A net routed again loses its wires on the frozen layers, whose masks
+    # stay as released, so the change cannot be made this way. The spare
+    # that joins or leaves the net is named, so that the plan can leave it
+    # out.
+    if unkept:
+        with open(args.report, "w") as target:
+            target.write("\n".join(lines) + "\n")
+        name = unkept[0]
+        changed = set(old_pins.get(name, [])) ^ set(new_pins[name])
+        spares = sorted(cell for cell, _pin in changed if cell.startswith("spare_") and "_tie_" not in cell)
+        stop(f"{name} has wires on the frozen layers and would be routed again"
+             + (f"; leave out {spares[0]}" if spares else ""))
 
     # BLANKET
     space = spacing(args.tech_lef, args.frozen_layers, units)
