@@ -35,6 +35,8 @@ fast-eco-inputs:
 # Every other net keeps its wires, so a spare pin that a held wire covers
 # cannot be reached. The router names such a pin, the spare is excluded and
 # the change planned again, until the route passes or SPARE_TRIES runs out.
+# A touched net whose wires on the frozen layers cannot be kept is named
+# the same way, by the spare that joins or leaves it.
 SPARE_TRIES = 40
 # Spares left out from the start.
 SPARE_EXCLUDED =
@@ -78,10 +80,17 @@ $(FAST_ECO_DIR)/route/$(TOP).def: $(FAST_ECO_DIR)/route/inputs.sha256
 	    --report $(FAST_ECO_DIR)/plan/spares.rpt || exit 1; \
 	  $(SPARE_ENV) $(SPARE_LAYPNR) -log $(FAST_ECO_DIR)/edit/spare_edit.log flow/spare_edit.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(FAST_ECO_DIR)/edit/spare_edit.log; exit 1; }; \
-	  python3 flow/spare_keep.py --released $(FAST_ECO_START) --edit $(FAST_ECO_DIR)/edit/$(TOP).def \
+	  status=0; keep=$$(python3 flow/spare_keep.py --released $(FAST_ECO_START) --edit $(FAST_ECO_DIR)/edit/$(TOP).def \
 	    --touched $(FAST_ECO_DIR)/edit/touched.txt --tech-lef $(TECH_LEF) --frozen-layers $(SPARE_FROZEN_LAYERS) \
 	    --pin-reach $(SPARE_PIN_REACH) --out $(FAST_ECO_DIR)/edit/$(TOP).keep.def \
-	    --blanket $(FAST_ECO_DIR)/edit/blanket.txt --report $(FAST_ECO_DIR)/edit/keep.rpt || exit 1; \
+	    --blanket $(FAST_ECO_DIR)/edit/blanket.txt --report $(FAST_ECO_DIR)/edit/keep.rpt) || status=$$?; \
+	  echo "$$keep"; \
+	  if [ $$status -ne 0 ]; then \
+	    blocked=$$(echo "$$keep" | sed -n 's/^spare-keep: FAIL .*; leave out \(spare_[0-9]*_[0-9]*\)$$/\1/p' | head -1); \
+	    if [ -z "$$blocked" ] || [ $$try -ge $(SPARE_TRIES) ]; then exit 1; fi; \
+	    echo "$$blocked" >> $(FAST_ECO_DIR)/plan/excluded.txt; \
+	    continue; \
+	  fi; \
 	  rm -f $(FAST_ECO_DIR)/route/antenna.rpt; \
 	  $(SPARE_ENV) $(SPARE_LAYPNR) -log $(FAST_ECO_DIR)/route/spare_route.log flow/spare_route.tcl > /dev/null 2>&1 && break; \
 	  blocked=$$(sed -n 's/.*DRT-0073\] No access point for \(spare_[0-9]*_[0-9]*\)\/.*/\1/p' \
