@@ -57,6 +57,9 @@ CLOCK_ECO_CORNERS      =
 # A cell that goes after an early leaf, on its output, in place of
 # CLOCK_ECO_CELL in front of it. Empty keeps the cell in front.
 CLOCK_ECO_AFTER_CELL   =
+# Delay (ns) that one buffer after a leaf adds; where set, an early leaf
+# gets as many as come nearest its earliness. Empty gives one.
+CLOCK_ECO_AFTER_STEP   =
 # Leaf cells that take another delay cell than CLOCK_ECO_CELL, as LEAF:DELAY.
 CLOCK_ECO_CELL_FOR =
 

@@ -173,18 +173,32 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
       }
     }
     if {$::env(CLOCK_ECO_AFTER_CELL) ne ""} {
+      # CLOCK_ECO_AFTER_STEP, where set, is the delay that one buffer
+      # after a leaf adds, and a leaf gets as many as come nearest its
+      # earliness: a leaf that the first pass moved up a level can come
+      # out early by two buffers' worth.
+      set count 1
+      if {$::env(CLOCK_ECO_AFTER_STEP) ne ""} {
+        set count [expr {max(1, round(-$late / $::env(CLOCK_ECO_AFTER_STEP)))}]
+      }
       set cell $::env(CLOCK_ECO_AFTER_CELL)
-      set buffer [insert_buffer -net [[$leaf getFirstOutput] getNet] -buffer_cell $cell \
-        -buffer_name ${name}$suffix -net_name ${name}$suffix]
+      for {set step 1} {$step <= $count} {incr step} {
+        set tag [expr {$step == 1 ? "" : "_$step"}]
+        set buffer [insert_buffer -net [[$leaf getFirstOutput] getNet] -buffer_cell $cell \
+          -buffer_name ${name}$suffix$tag -net_name ${name}$suffix$tag]
+        place_beside $buffer $leaf
+      }
       set where after
     } else {
+      set count 1
       set buffer [insert_buffer -load_pins [get_pins $name/A] -buffer_cell $cell \
         -buffer_name ${name}$suffix -net_name ${name}$suffix]
+      place_beside $buffer $leaf
       set where "in front of"
     }
-    place_beside $buffer $leaf
     lappend changed $name
-    puts [format "leaf %s early by %.3f ns: one %s %s it" $name [expr {-$late}] $cell $where]
+    puts [format "leaf %s early by %.3f ns: %s %s %s it" $name [expr {-$late}] \
+      [expr {$count == 1 ? "one" : $count}] $cell $where]
   }
 
   # The late ones move only once every branch has been judged, since a

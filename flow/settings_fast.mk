@@ -71,9 +71,13 @@ MACRO_CLOCK_LEAD = 0.35
 # Gated branches still come out up to 0.095 ns late, so the others are
 # judged against the mean plus 0.02 ns. The clock report read leaves up to
 # 0.02 ns earlier than the stage's own figures, so a second pass judges
-# them again on the wires that the first routed.
+# them again on the wires that the first routed. A leaf that the first pass
+# moved up a level came out 0.183 ns early, and one buffer after it left
+# its registers 0.094 ns early, so a leaf gets as many buffers as come
+# nearest its earliness, at 0.088 ns each.
 CLOCK_ECO_EARLY      = 0.05
 CLOCK_ECO_AFTER_CELL = sg13g2_buf_8
+CLOCK_ECO_AFTER_STEP = 0.088
 CLOCK_ECO_BESIDE     = 1
 CLOCK_ECO_REFERENCE  = 0.02
 CLOCK_ECO_PASSES     = 2
