@@ -329,6 +329,12 @@ def main():
                 cost = manhattan(spares[spare][2], anchor) + penalty
                 if best is None or cost < best[0]:
                     best = (cost, spare, master, pins, output)
+        if best is None and home is not None and function == "buf":
+            # A buffer carries a signal out of its group. Taken from another
+            # group it makes a detour: where the home group has none that the
+            # router can reach, the gate before it drives on.
+            print(f"spare-plan: {name} (buf) left out, group {home} has none; its input drives on")
+            return False
         if best is None and home is not None:
             # The home group has none left that the router can reach.
             print(f"spare-plan: {name} ({function}) taken outside group {home}")
@@ -350,6 +356,7 @@ def main():
         edits.append(("connect", spare, output, name_of(name)))
         distance = manhattan(spares[spare][2], anchor)
         rows.append((name, function, spare, master, spares[spare][1], distance))
+        return True
 
     def name_of(gate):
         return gate if gate not in renamed else renamed[gate]
@@ -390,7 +397,10 @@ def main():
         elif sink is not None:
             points.append(design.place(sink[0]))
             anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        take(name, function, inputs, anchor, home)
+        if not take(name, function, inputs, anchor, home):
+            source = inputs[0]
+            renamed[name] = name_of(source) if isinstance(source, str) else source[1]
+            placed[name] = placed[source] if isinstance(source, str) else None
 
     for cell, pin, gate in receivers:
         edits.append(("connect", escaped(cell), pin, name_of(gate)))
