@@ -383,6 +383,8 @@ def main():
                         help="fill layers whose masks the change may alter; the rest keep the released fill whole")
     parser.add_argument("--keepout", type=float, required=True, help="um kept on a keep-out net's own layer")
     parser.add_argument("--adjacent", type=float, required=True, help="um kept on the layers above and below")
+    parser.add_argument("--touched-keepout", action="store_true",
+                        help="keep the fresh fill as far from the touched nets as from the keep-out nets")
     parser.add_argument("--out", required=True, help="folder for metal_shapes.txt, keepout_shapes.txt, grounded.def, "
                                                      "windows.txt and windows.rpt")
     args = parser.parse_args()
@@ -504,7 +506,7 @@ def main():
     windows = {layer: set() for layer in args.layers}
     drivers = sorted(listed | (keepout_before ^ keepout_after))
     for name in drivers:
-        guarded = name in keepout_before or name in keepout_after
+        guarded = name in keepout_before or name in keepout_after or args.touched_keepout
         for design in (before, after):
             for shape in net_shapes(name, design, tech_widths, tech_vias):
                 if shape[0] not in args.layers:
@@ -526,6 +528,24 @@ def main():
     fresh_units, new = read_boxes(fresh["metal_shapes.txt"], rules)
     if fresh_units != units:
         stop(f"units of {fresh['metal_shapes.txt']} are {fresh_units}, not {units}")
+    # TOUCHED NETS' KEEP-OUT
+    # Where asked, the fresh fill in the windows keeps the keep-out's distances
+    # from every shape of a touched net, as the block's fill does from the
+    # recurrence's nets: the change's new routes are its long wires.
+    guards = {layer: {} for layer in args.layers}
+    if args.touched_keepout:
+        for name in touched:
+            for shape in net_shapes(name, after, tech_widths, tech_vias):
+                if shape[0] not in args.layers:
+                    continue
+                index = args.layers.index(shape[0])
+                reach = [(shape[0], keepout)] + [(args.layers[other], adjacent) for other in (index - 1, index + 1)
+                                                 if 0 <= other < len(args.layers)]
+                for layer, grow in reach:
+                    for cell in grid.cells(shape, grow):
+                        guards[layer].setdefault(cell, []).append((shape, grow))
+    guarded_out = 0
+
     merged = []
     rows = []
     for layer in args.layers:
@@ -547,6 +567,8 @@ def main():
                 continue
             if any(too_near(shape, other, space) for cell in cells for other in near.get(cell, ())):
                 dropped += 1
+            elif any(too_near(shape, guard, grow) for cell in cells for guard, grow in guards[layer].get(cell, ())):
+                guarded_out += 1
             else:
                 placed.append(shape)
         merged += kept + placed
@@ -595,6 +617,8 @@ def main():
         f"keep-out nets: {len(keepout_after)}, {len(keepout_before - keepout_after)} left and "
         f"{len(keepout_after - keepout_before)} entered since the release",
         f"layers kept as released: {' '.join(frozen) if frozen else 'none'}",
+        f"touched nets' keep-out: " + (f"{guarded_out} fresh shapes left out beside them" if args.touched_keepout
+                                        else "none"),
         "",
         f"{'layer':10} {'windows':>7} {'window um2':>10} {'replaced':>8} {'placed':>7} {'dropped':>7} "
         f"{'removed':>7} {'added':>6} {'removed um2':>11} {'added um2':>9} {'fill %':>7} {'released %':>10}",

@@ -17,6 +17,11 @@ FILL_WINDOW = 10
 # their fill must stay as released.
 FILL_WINDOW_LAYERS = Metal1 Metal2 Metal3
 
+# The fresh fill keeps the keep-out's distances from the touched nets too.
+# Band 1's count event, whose new routes cross 1.5 mm, lost 0.41 ns to the
+# fill without it.
+FILL_TOUCHED_KEEPOUT = --touched-keepout
+
 FILL_WINDOWS_SCRIPTS  = $(FILL_SCRIPTS) flow/fill_windows.py flow/fill_front_keep.py scripts/check_fill_front.py
 FILL_RELEASED_FILES   = metal_shapes.txt fill_shapes.txt keepout_nets.txt keepout_shapes.txt \
                         layout/fill_rules.json layout/$(TOP).def layout/$(TOP).gds
@@ -35,7 +40,7 @@ $(1)/inputs.sha256: fill-windows-inputs
 	@test -f $(FILL_RELEASED)/fill.rpt || { echo "fill windows: the released fill in $(FILL_RELEASED) is not finished"; exit 1; }
 	@for file in $(2).def $(2).gds $(3); do test -s $$$$file || { echo "fill windows: no $$$$file"; exit 1; }; done
 	@{ $$(FILL_TOOL_VERSION); klayout -v; $$(PYTHON) -c 'import klayout; print("klayout module", klayout.__version__)'; \
-	   $$(foreach name,$$(FILL_SETTINGS) FILL_WINDOW,echo '$$(name)=$$($$(name))';) echo 'change layers=$(4)'; \
+	   $$(foreach name,$$(FILL_SETTINGS) FILL_WINDOW FILL_TOUCHED_KEEPOUT,echo '$$(name)=$$($$(name))';) echo 'change layers=$(4)'; \
 	   sha256sum $$(FILL_WINDOWS_SCRIPTS) $$(FILL_KIT) $(2).def $(2).gds $(3) \
 	     $$(addprefix $(FILL_RELEASED)/,$$(FILL_RELEASED_FILES)); \
 	 } > $$@.new
@@ -63,7 +68,7 @@ $(1)/grounded.def: $(1)/fresh/grounded.def
 	  --touched $(1)/layout/touched.txt --window $$(FILL_WINDOW) --fresh $(1)/fresh \
 	  --keepout-nets $(1)/keepout_nets.txt --rules $(1)/layout/fill_rules.json --tech-lef $$(TECH_LEF) \
 	  --layers $$(FILL_LAYERS) --change-layers $(4) --keepout $$(FILL_KEEPOUT) \
-	  --adjacent $$(FILL_KEEPOUT_ADJACENT) --out $(1) \
+	  --adjacent $$(FILL_KEEPOUT_ADJACENT) $$(FILL_TOUCHED_KEEPOUT) --out $(1) \
 	  > $(1)/windows.log 2>&1 || { cat $(1)/windows.log; exit 1; }; \
 	test -s $$@ || { echo "fill windows: no grounded DEF in $(1)"; exit 1; }; \
 	echo "windows $$$$(( $$$$(date +%s) - start )) s" >> $(1)/runtime.txt
