@@ -37,33 +37,33 @@ dhulera_dpd_fast,bench_latency_cycles,8
 dhulera_dpd_fast,bench_samples_per_cycle,1
 dhulera_dpd_fast,bench_update_latency_cycles,6
 dhulera_dpd_fast,bench_updates_per_cycle,1
-dhulera_dpd_fast,cell_area_um2,707248
+dhulera_dpd_fast,cell_area_um2,717436
 dhulera_dpd_fast,core_area_um2,2.88043e+06
 dhulera_dpd_fast,die_area_um2,2.99165e+06
 dhulera_dpd_fast,excepted_endpoints,576
 dhulera_dpd_fast,exceptions,10
-dhulera_dpd_fast,hold_slack_ns,0.129845
+dhulera_dpd_fast,hold_slack_ns,0.145899
 dhulera_dpd_fast,max_delays_ns,6.25
 dhulera_dpd_fast,period_ns,6.25
-dhulera_dpd_fast,power_mw,124.403
-dhulera_dpd_fast,setup_slack_ns,0.233429
+dhulera_dpd_fast,power_mw,126.956
+dhulera_dpd_fast,setup_slack_ns,0.204796
 dhulera_dpd_fast,synth_cells,39400
 dhulera_dpd_fast,timed_endpoints,22928
-dhulera_dpd_fast,wire_length_um,2.96399e+06
+dhulera_dpd_fast,wire_length_um,2.97335e+06
 dhulera_dpd_fast_eco,bench_latency_cycles,8
 dhulera_dpd_fast_eco,bench_samples_per_cycle,1
 dhulera_dpd_fast_eco,bench_update_latency_cycles,6
 dhulera_dpd_fast_eco,bench_updates_per_cycle,1
-dhulera_dpd_fast_eco,cell_area_um2,707248
+dhulera_dpd_fast_eco,cell_area_um2,717436
 dhulera_dpd_fast_eco,core_area_um2,2.88043e+06
 dhulera_dpd_fast_eco,die_area_um2,2.99165e+06
 dhulera_dpd_fast_eco,excepted_endpoints,576
 dhulera_dpd_fast_eco,exceptions,10
-dhulera_dpd_fast_eco,hold_slack_ns,0.129845
+dhulera_dpd_fast_eco,hold_slack_ns,0.145898
 dhulera_dpd_fast_eco,max_delays_ns,6.25
 dhulera_dpd_fast_eco,period_ns,6.25
-dhulera_dpd_fast_eco,power_mw,124.5
-dhulera_dpd_fast_eco,setup_slack_ns,0.232571
+dhulera_dpd_fast_eco,power_mw,127.054
+dhulera_dpd_fast_eco,setup_slack_ns,0.201011
 dhulera_dpd_fast_eco,synth_cells,39398
 dhulera_dpd_fast_eco,timed_endpoints,22928
-dhulera_dpd_fast_eco,wire_length_um,2.99453e+06
+dhulera_dpd_fast_eco,wire_length_um,3.00206e+06
