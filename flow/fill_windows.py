@@ -383,8 +383,8 @@ def main():
                         help="fill layers whose masks the change may alter; the rest keep the released fill whole")
     parser.add_argument("--keepout", type=float, required=True, help="um kept on a keep-out net's own layer")
     parser.add_argument("--adjacent", type=float, required=True, help="um kept on the layers above and below")
-    parser.add_argument("--touched-keepout", action="store_true",
-                        help="keep the fresh fill as far from the touched nets as from the keep-out nets")
+    parser.add_argument("--touched-keepout", nargs="+", default=[], metavar="LAYER",
+                        help="layers on which the fresh fill keeps the keep-out's distances from the touched nets")
     parser.add_argument("--out", required=True, help="folder for metal_shapes.txt, keepout_shapes.txt, grounded.def, "
                                                      "windows.txt and windows.rpt")
     args = parser.parse_args()
@@ -506,7 +506,7 @@ def main():
     windows = {layer: set() for layer in args.layers}
     drivers = sorted(listed | (keepout_before ^ keepout_after))
     for name in drivers:
-        guarded = name in keepout_before or name in keepout_after or args.touched_keepout
+        guarded = name in keepout_before or name in keepout_after
         for design in (before, after):
             for shape in net_shapes(name, design, tech_widths, tech_vias):
                 if shape[0] not in args.layers:
@@ -516,6 +516,10 @@ def main():
                 if guarded:
                     reach += [(args.layers[other], max(wire_space[args.layers[other]], adjacent))
                               for other in (index - 1, index + 1) if 0 <= other < len(args.layers)]
+                elif shape[0] in args.touched_keepout:
+                    reach += [(args.layers[other], max(wire_space[args.layers[other]], adjacent))
+                              for other in (index - 1, index + 1)
+                              if 0 <= other < len(args.layers) and args.layers[other] in args.touched_keepout]
                 for layer, grow in reach:
                     if layer in args.change_layers:
                         windows[layer].update(grid.cells(shape, grow))
@@ -529,9 +533,14 @@ def main():
     if fresh_units != units:
         stop(f"units of {fresh['metal_shapes.txt']} are {fresh_units}, not {units}")
     # TOUCHED NETS' KEEP-OUT
-    # Where asked, the fresh fill in the windows keeps the keep-out's distances
-    # from every shape of a touched net, as the block's fill does from the
-    # recurrence's nets: the change's new routes are its long wires.
+    # On the layers named by --touched-keepout, the fresh fill in the windows
+    # keeps the keep-out's distances from every shape of a touched net, as
+    # the block's fill does from the recurrence's nets: the change's new
+    # routes are its long wires. Other layers keep their fill, so that no
+    # mask changes for the fill alone.
+    unknown = set(args.touched_keepout) - set(args.change_layers)
+    if unknown:
+        stop(f"touched keep-out on layers outside the change: {' '.join(sorted(unknown))}")
     guards = {layer: {} for layer in args.layers}
     if args.touched_keepout:
         for name in touched:
@@ -541,6 +550,7 @@ def main():
                 index = args.layers.index(shape[0])
                 reach = [(shape[0], keepout)] + [(args.layers[other], adjacent) for other in (index - 1, index + 1)
                                                  if 0 <= other < len(args.layers)]
+                reach = [(layer, grow) for layer, grow in reach if layer in args.touched_keepout]
                 for layer, grow in reach:
                     for cell in grid.cells(shape, grow):
                         guards[layer].setdefault(cell, []).append((shape, grow))
@@ -617,8 +627,8 @@ def main():
         f"keep-out nets: {len(keepout_after)}, {len(keepout_before - keepout_after)} left and "
         f"{len(keepout_after - keepout_before)} entered since the release",
         f"layers kept as released: {' '.join(frozen) if frozen else 'none'}",
-        f"touched nets' keep-out: " + (f"{guarded_out} fresh shapes left out beside them" if args.touched_keepout
-                                        else "none"),
+        f"touched nets' keep-out: " + (f"{guarded_out} fresh shapes left out beside them on "
+                                        f"{' '.join(args.touched_keepout)}" if args.touched_keepout else "none"),
         "",
         f"{'layer':10} {'windows':>7} {'window um2':>10} {'replaced':>8} {'placed':>7} {'dropped':>7} "
         f"{'removed':>7} {'added':>6} {'removed um2':>11} {'added um2':>9} {'fill %':>7} {'released %':>10}",

@@ -17,10 +17,11 @@ FILL_WINDOW = 10
 # their fill must stay as released.
 FILL_WINDOW_LAYERS = Metal1 Metal2 Metal3
 
-# The fresh fill keeps the keep-out's distances from the touched nets too.
-# Band 1's count event, whose new routes cross 1.5 mm, lost 0.41 ns to the
-# fill without it.
-FILL_TOUCHED_KEEPOUT = --touched-keepout
+# On the layers of the change's new routes, the fresh fill keeps the
+# keep-out's distances from the touched nets too. Band 1's count event,
+# whose new routes cross 1.5 mm, lost 0.41 ns to the fill without it. Metal1
+# keeps its fill, so that its mask stays as released.
+FILL_TOUCHED_KEEPOUT = --touched-keepout Metal2 Metal3
 
 FILL_WINDOWS_SCRIPTS  = $(FILL_SCRIPTS) flow/fill_windows.py flow/fill_front_keep.py scripts/check_fill_front.py
 FILL_RELEASED_FILES   = metal_shapes.txt fill_shapes.txt keepout_nets.txt keepout_shapes.txt \
