@@ -297,9 +297,13 @@ the second revision's recurrence margin), and the release review of 1.0.
        The register output alone then takes up to 1.2 ns of the recurrence.
      - medium
      - In the second revision, buffers at the drivers take the far loads
-       (``runs/eco.rst``). A later base buffers the read-back branch and
-       places the delta registers at the accumulator, or retimes them there.
-     - the ECO of release 1.1; the base keeps the fault
+       (``runs/eco.rst``). The speed grade places the delta registers at
+       their accumulator with the buffers and inverters that placement put
+       on their nets, buffers the read-back branch, and after each timing
+       repair hands every recurrence start's loads beyond 500 um to a
+       buffer beside it. A later base does the same.
+     - the ECO of release 1.1, the speed grade of release 3.2; the base
+       keeps the fault
    * - E8
      - The placement stage keeps 2.5 ns of recurrence slack for a step that
        costs 2.66 ns routed, before fill.
@@ -702,10 +706,10 @@ of the metal-only revision (``runs/fast_eco.rst``).
        the fault, and the fix for a later base is stated above
    * - E7
      - fixed in the second revision by 24 buffers on the recurrence's long
-       wires, and in the speed grade, whose registers that start the
-       recurrence reached at most 488 um up to release 3.0; open again in
-       release 3.1, where one delta register of band 0 reaches 1,089 um
-       (``make fast-recurrence-wires``, pending); the base keeps the fault
+       wires, and in the speed grade and its metal-only revision, whose
+       registers that start the recurrence reach at most 454 um against
+       the level's 1,000 um rule (``make fast-recurrence-wires``, release
+       3.2); the base keeps the fault
    * - E8
      - stated in the specification: 2.9 ns routed, 3.2 ns at placement
    * - G1

@@ -165,21 +165,21 @@ and nothing else.
    * - mean clk insertion delay, slow / typ / fast
      - 1.945 / 1.261 / 0.866 ns (base; the second revision within
        0.001 ns)
-     - 1.955 / 1.263 / 0.858 ns
+     - 1.964 / 1.274 / 0.871 ns
    * - mean pclk insertion delay, slow / typ / fast
      - 1.956 / 1.242 / 0.844 ns (base; the second revision within
        0.001 ns)
-     - 1.889 / 1.206 / 0.828 ns
+     - 1.932 / 1.232 / 0.841 ns
    * - power at the workload
      - 106.8 mW (base), 107.0 mW (second revision)
-     - 124.4 mW
+     - 127.0 mW
    * - static IR drop, VDD
      - 0.087% (both revisions)
-     - 0.105%
+     - 0.098%
 
 The insertion delays are the project's clock report on the final layouts.
-The speed grade's lie within 0.010 ns of the base's for ``clk`` and within
-0.067 ns for ``pclk`` at every corner, inside the 0.1 ns that a chip clock
+The speed grade's lie within 0.019 ns of the base's for ``clk`` and within
+0.024 ns for ``pclk`` at every corner, inside the 0.1 ns that a chip clock
 tree balanced to the base's views allows, so the chip keeps its tree. The
 functional constraints of the speed grade, ``dhulera_dpd_func.sdc`` in its
 hand-off folder, differ from the released ones only in the ``clk`` period,
@@ -216,8 +216,8 @@ pins, the outline and the clock tree to the speed grade's final layout.
      - 0
      - 1
    * - mean clk insertion delay, slow / typ / fast
-     - 1.955 / 1.263 / 0.858 ns
-     - 1.955 / 1.264 / 0.858 ns
+     - 1.964 / 1.274 / 0.871 ns
+     - 1.965 / 1.274 / 0.872 ns
    * - masks that differ
      - 
      - Metal2, Metal3, Via1, Via2
@@ -231,11 +231,12 @@ timing views. Its pins and pin order equal the speed grade's; its LEF
 differs only in the obstructions on Metal2 and Metal3, which follow the
 new routes. The block
 carries its own fill, so the chip keeps fill out of the block's outline on
-every layer below TopMetal2, as for the other levels. With that fill the
-revision's setup slack at the slow corner is 0.023 ns (band 0's new count
-event into its OUT_CLIPS clock gate) and its hold slack 0.097 ns in
-sign-off's scale, against 0.111 ns and 0.097 ns for the speed grade
-(``runs/release_3_1.rst``).
+every layer below TopMetal2, as for the other levels. In the windows
+around the new routes the fill keeps 2 um from the changed nets on Metal2
+and Metal3. With that fill the revision's setup slack at the slow corner
+is 0.041 ns (band 1's new count event into its OUT_CLIPS clock gate) and its hold slack 0.125 ns in
+sign-off's scale, against 0.048 ns and 0.124 ns for the speed grade
+(``runs/release_3_2.rst``).
 
 Scan
 ----
@@ -278,16 +279,16 @@ margin; the fill stage must run again after any later ECO.
      - 0% (the chip's)
      - 25% to 70%
 
-These are the figures of the closing runs of releases 3.0 and 3.1 (one
+These are the figures of the closing runs of releases 3.0 to 3.2 (one
 layout). The second revision is within 0.2 points of them, and the speed
-grade and its metal-only revision within 1.0 (Metal5 47.31%); the figures
+grade and its metal-only revision within 1.2 (Metal5 47.15%); the figures
 of every level are in the status table of the README. No window marker remains on a
 filled layer.
 
 The block's timing views and SPEFs include the fill, extracted as grounded
 metal, which is the worse case against floating fill. With it, both
 revisions keep every setup and hold slack above 0.1 ns, in both modes at
-every corner (``runs/release_3_1.rst``):
+every corner (``runs/release_3_2.rst``):
 
 .. list-table:: Worst slack with the block's fill, sign-off's scale
    :header-rows: 1

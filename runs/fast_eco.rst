@@ -279,3 +279,12 @@ the same figures (``runs/release_2_1.rst``).
 
 Not looked at: floating fill; crosstalk on the new Metal2 and Metal3
 routes.
+
+Release 3.2
+-----------
+
+The level was made again on the release 3.2 speed grade. Its plan leaves
+out a buffer whose group has none that the router can reach, its keep
+step names the spare of a net whose frozen wires it cannot keep, and its
+window fill keeps 2 um from the changed nets on Metal2 and Metal3; the
+trials and figures are in ``runs/release_3_2.rst``.

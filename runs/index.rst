@@ -295,3 +295,16 @@ reasoning.
      - 0
      - 696,835 (base)
      - release_3_1
+   * - release 3.2: the speed grade's recurrence starts held under 500 um
+       after every repair, its clock ECO sized to earliness, the
+       metal-only revision again with buffers left out where unreachable
+       and the window fill kept 2 um from the changed nets
+     - GDS, whole sign-off and release run of each level, timing with fill
+     - base 0.572, second revision 0.552, speed grade 0.205, metal-only
+       0.201 (sign-off); 0.452, 0.248, 0.048 and 0.041 with fill
+     - 0
+     - 0.130, 0.130, 0.146, 0.146 (sign-off); at least 0.102 with fill
+     - 
+     - 0
+     - 696,835 (base)
+     - release_3_2

@@ -347,3 +347,13 @@ the fault's copy lacked. The release runs of all four levels
 (SIGNOFF PASS, 31, 32, 32 and 32 checks) are the levels' sign-offs with the fault's file named.
 One own-script item stays pending: a delta register of the speed grade
 that reaches 1,089 um.
+
+Release 3.2
+-----------
+
+The closing run of release 3.2 is recorded in ``runs/release_3_2.rst``.
+The base and the second revision kept their layouts; the speed grade and
+the metal-only revision were laid out again. The closing sign-offs passed
+on all four levels (29, 30, 30 and 30 checks), and so did the release runs
+(31, 32, 32 and 32 checks). No own-script item is pending: the speed grade's
+registers that start the recurrence reach at most 454 um.

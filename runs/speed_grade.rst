@@ -196,3 +196,12 @@ What was not run or not reached
 - The 0.03 ns of reset recovery foreseen for 6.25 ns was a projection of
   the released tree. The level's own tree, repaired at 6.25 ns, never came
   near it (1.331 ns on the first layout).
+
+Release 3.2
+-----------
+
+The level was laid out again so that no register that starts the
+recurrence drives a load farther than the level's 1,000 um rule; the
+release 3.1 layout had one delta register 1,089 um from its accumulator.
+The causes, the fixes and the figures are in ``runs/release_3_2.rst``;
+the longest reach is now 454 um.
