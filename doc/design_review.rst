@@ -718,16 +718,16 @@ of the metal-only revision (``runs/fast_eco.rst``).
    * - G2
      - closed: the clock report keeps every mean insertion delay within
        0.1 ns of the base's (``make fast-insertion``). Release 3.0 missed it
-       by 0.073 ns; release 3.1 gives the tree a buf_16 root and lies within
-       0.010 ns (clk) and 0.067 ns (pclk)
+       by 0.073 ns; since release 3.1 the tree has a buf_16 root, and
+       release 3.2 lies within 0.019 ns (clk) and 0.024 ns (pclk)
    * - G3
      - closed: the frozen check holds outline, pins and pin order; the
        fixed core starts at 52.21%
    * - G4
-     - closed again in release 3.1: 0.233 ns of setup at sign-off and
-       0.111 ns with fill (release 3.0: 0.195 and -0.022 ns); recovery of
-       the clk-domain reset 1.236 ns and 1.029 ns with fill; the metal-only
-       revision keeps 0.023 ns with fill
+     - closed again since release 3.1; release 3.2: 0.205 ns of setup at
+       sign-off and 0.048 ns with fill (release 3.0: 0.195 and -0.022 ns);
+       recovery of the clk-domain reset 0.806 ns and 0.588 ns with fill;
+       the metal-only revision keeps 0.041 ns with fill
    * - G5
      - closed: the lock check passes with the row ``*`` alone
    * - M1
@@ -736,9 +736,9 @@ of the metal-only revision (``runs/fast_eco.rst``).
        after a reset with no traffic; the copy without the ``y_valid``
        term fails it, and the level's four-state run passes
    * - M2
-     - closed for the level: 214 changed nets (release 3.1) routed alone, every other
-       net's wiring equal to the release's, and the changed nets keep
-       their released wires on Via3 to Metal5; fill refilled in 10 um
+     - closed for the level: 211 changed nets (release 3.2) routed alone,
+       every other net's wiring equal to the release's, and the changed
+       nets keep their released wires on Via3 to Metal5; fill refilled in 10 um
        windows on Metal1 to Metal3 only; the XOR against the rebuilt
        release shows only Metal2, Metal3, Via1 and Via2 changed, and the
        rebuilt release matches its committed digests. The base's 0.1-point
@@ -752,9 +752,9 @@ of the metal-only revision (``runs/fast_eco.rst``).
        check allows no other rewired pin
    * - M4
      - closed: the plan reads the output registers' places from the
-       released DEF; 82 spares used in 20 groups (release 3.1) (the plan's 67 had no
-       buffers between groups), the report gives each with its group and
-       distance
+       released DEF; 81 spares used in 17 groups (release 3.2; the plan's
+       67 had no buffers between groups), the report gives each with its
+       group and distance
    * - B1
      - closed: the bridge is mended in every level; a write captured at Pb
        is refused and reads back unchanged at eight phases and both
